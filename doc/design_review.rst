@@ -1,0 +1,194 @@
+Ronaldsay-IWC design review
+===========================
+
+The plan was reviewed against the requirements alone by working concrete cases
+through it step by step and recomputing its budgets, and each fault that could
+be shown with a failing case was fixed in "Ronaldsay-IWC specification". Rows
+R1 to R10 come from the first plan and rows S1 to S5 from the architecture
+changes that followed, and any later change to the architecture gets the same
+review.
+
+Severity is high where the fault breaks function, order or a rate target in
+normal operation, and medium where it shows only from an unusual start state or
+in the choice of victim, or costs area, timing or a flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A slice holds one live and one dead victim and requests both ports. Two
+       separate arbiters grant it in the same cycle, so four beats are due on
+       one 256-bit beat bus. Delaying two of them puts a second driver on a
+       lane, and dropping a grant leaks an output queue credit.
+     - high
+     - One joint scheduler grants a slice at most once in two cycles and for
+       one port at a time, from per-slice, per-port counts of request pulses.
+     - ``test=workload`` and ``test=stalls``, with assertions that no slice is
+       granted twice within two cycles and no lane has two drivers.
+       ``test=one_slice`` at 500 lines per 1,000 cycles. Not run yet.
+   * - R2
+     - Four beat lanes tie a lane slot to the beat port of a slice, so a second
+       line for a busy slice loses its slot, and the design reaches about 1.4
+       lines per cycle. Four credits over a 9 to 10 cycle loop hold one slice
+       to 0.40 to 0.44 line per cycle.
+     - high
+     - Two 512-bit line lanes each way, a station buffer that either lane can
+       write in any cycle, and credits derived edge by edge (now per hop, see
+       S2).
+     - ``test=workload`` prints 2,000 lines per 1,000 cycles with no credit
+       stall in steady state. ``test=one_slice`` reaches 500. ``test=random``
+       prints its own figure. Not run yet.
+   * - R3
+     - Channel 1 takes X and waits for a credit, and channel 0 takes a newer X'
+       one cycle later. With channel 0 always first, X' reaches the slice
+       ahead of X and the cache keeps the older data.
+     - high
+     - Heads are ordered by handshake cycle with an age bit, channel 0 goes
+       first only within one cycle, and the station buffer keeps arrival order.
+     - ``test=ordering`` (both directed cases), ``test=random`` with credits
+       withheld against the reference model, and the message model. Not run
+       yet.
+   * - R4
+     - B misses and evicts A, overwriting the tag of A at the decision. A newer
+       A' compared in the next cycle matches nothing, since A has not reached
+       the drain buffer. A' is inserted dead and reaches memory before A, which
+       waits at a stalled LLC port. The same window overwrites a victim when
+       the drain buffer is full.
+     - high
+     - Staging covers the victim from the decision edge until its port
+       accepts it. A line is dispatched only with a drain buffer entry
+       reserved.
+     - ``test=ordering`` with ``llc_ready`` low for 200 cycles.
+       ``test=stalls`` with one slice at half a line per cycle and the LLC
+       stalled for 2,000 cycles, each line drained once. The pipeline model.
+       Not run yet.
+   * - R5
+     - With a toggle handshake, a register reset alone after an odd number of
+       accesses makes the core serve the last access (a flush) again. A core
+       reset alone makes it carry out a write that it had refused, and the port
+       cannot report a failed access.
+     - high
+     - A four-phase level handshake, a core that serves a request only after
+       seeing it low since its own reset, and ``reg_err`` with ``reg_ack`` for
+       an access that needs a core in reset (see S3).
+     - ``test=resets`` and ``test=registers``, with each reset alone in
+       mid-traffic at odd and even access counts, an access in the first cycle
+       after each reset, and served accesses counted against acknowledged
+       ones. The register handshake model. Not run yet.
+   * - R6
+     - About 2,500 vertical wires pass the foot of an 80 um spine, which has
+       2,916 M5 and M7 tracks and about 2,190 usable ones, so the spine is 116%
+       full before stations and straps. The top has no horizontal layer over
+       the slices to spill onto.
+     - high
+     - Spine sized from its wire count at 75% of the tracks, about 120 um,
+       with the die about 350 um wide.
+     - runs/ record of the first top placement and global route, with no
+       overflow and at most 75% of the M5 and M7 tracks used in the spine. Not
+       run yet.
+   * - R7
+     - After init, A fills way 0 and is rewritten to RRPV 0. B fills invalid
+       way 1, and aging by 3 minus the largest value sends A to 3, so A is the
+       next victim where the reference scheme evicts B.
+     - medium
+     - A miss fills the lowest invalid way and ages nothing. Aging runs only
+       when all ways are valid and none is at 3.
+     - ``test=replacement`` with the victim way checked on every miss against
+       the reference model, this sequence among its cases. ``test=random`` on
+       a small footprint. Not run yet.
+   * - R8
+     - Starting from all ones, as gate simulation can, a station credit bit
+       behind a closed clock gate keeps its 1 through reset. Steering then
+       counts a credit every cycle and overruns the input queue during the init
+       sweep, and a gated drain valid bit drains garbage.
+     - medium
+     - Control state is on ungated flip-flops with reset, and only data fields
+       are gated.
+     - Four-state simulation after reset with every flip-flop and macro
+       unknown. ``test=resets`` on the netlist from all-ones and random start
+       states. Queue overrun assertions in ``test=workload``. Not run yet.
+   * - R9
+     - The top holds about 20,000 flip-flops in port stages, station buffers,
+       gearboxes and output queues, against an estimate of 17,000 cells. With
+       muxes, buffers and lane repeaters it comes to about 40,000 cells.
+     - medium
+     - The specification states the expected size and derives it by unit. The
+       first synthesis counts it, the planned size is corrected from that
+       count, and nothing is padded or cut.
+     - runs/ record of the first synthesis, with flip-flop and cell counts per
+       unit. Not run yet.
+   * - R10
+     - At (3,500 + 6,444) / 18,800 the slice is at 53% only before hold
+       buffers, tree and repair add 8 to 24% of cell area, so it routes at 54
+       to 57%. A smaller outline would no longer fit two stacked 84 um data
+       macros. M5 is vertical, so it can carry neither the spine-edge pins nor
+       the nets that cross the inner macro column.
+     - medium
+     - Core of about 20,000 um2 (112 x 179 um) with the height at 172 um or
+       more, pins on M4, and the outer column nets crossing on M6.
+     - CI floorplan check. runs/ record of the first slice placement, with
+       utilization measured on the routed slice. Not run yet.
+   * - S1
+     - The head of channel 1 waits for a credit of slice 5, and its second
+       entry holds a write to X. The head of channel 0 is a newer write to X,
+       and its slice has a credit. The age bit compares only the heads, so the
+       newer write leaves first.
+     - high
+     - A head leaves only while neither entry of the other port stage holds an
+       older write to the same line, compared on ``a[39:0]`` with an age order
+       over all four entries.
+     - ``test=ordering`` directed case, and the message model. Not run yet.
+   * - S2
+     - With one pool of six credits per slice kept at steering, the station has
+       no count of the room in the input queue. When the slice holds its queue
+       head (a same-line hold or a full drain buffer), the station keeps
+       feeding it, and six lines reach a queue of four.
+     - high
+     - Credits per hop. Steering counts 3 station buffer entries per slice,
+       each station counts the 4 input queue credits that ``ib_credit``
+       returns, and feedback has 4 credits per slice.
+     - Queue overrun assertions in ``test=stalls`` and ``test=workload``.
+       ``test=one_slice`` at 500 lines per 1,000 cycles. Not run yet.
+   * - S3
+     - A core reset of three core cycles falls between two ``clk_reg`` edges,
+       so the reset pin synchronized into ``clk_reg`` never shows. The core,
+       which must see the request low before it serves, does not answer the
+       access in flight, and the register port hangs. Accesses during the init
+       sweep are not refused either.
+     - high
+     - ``core_busy``, set by a core reset and cleared when all init sweeps are
+       done, is synchronized into ``clk_reg`` in place of the reset. Pending
+       and new accesses to core registers end with ``reg_err`` while it is set.
+     - ``test=resets`` with a short core reset during an access and an access
+       during the init sweep. The register handshake model. Not run yet.
+   * - S4
+     - The flush sweep starts while lines accepted before the flush are still
+       in the port stages, lanes, station buffers or input queues. They are
+       inserted after the sweep has passed their set and stay in the cache when
+       ``FLUSH.busy`` falls. With the LLC stalled, ``busy`` also falls while
+       swept lines still wait in the output queue.
+     - high
+     - The flush lowers the inbound readys, waits for empty port stages and
+       all credits back, then starts the sweep. ``busy`` falls after all eight
+       ``st_flush_done`` pulses, each of which follows the acceptance of every
+       line that its slice drained.
+     - ``test=registers`` with a flush written while lines are in flight and
+       ``llc_ready`` held low, checked against the reference model. Not run
+       yet.
+   * - S5
+     - With 4 drain buffer lines and the request sent from the drain buffer,
+       the loop from reservation to the second beat leaving is about 12
+       cycles, so one slice is held to a third of a line per cycle. Sending the
+       request at the decision shortens the loop to 10 cycles, which 4 lines
+       still hold to 0.4.
+     - high
+     - The request goes out at the decision, and the drain buffer holds 6
+       lines, within the 2 to 6 that the requirements accept.
+     - ``test=one_slice`` at 500 lines per 1,000 cycles, and ``test=stalls``.
+       Not run yet.

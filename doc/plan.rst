@@ -1,0 +1,683 @@
+Ronaldsay-IWC specification
+===========================
+
+Ronaldsay-IWC is the inbound write cache of a server I/O hub. Two root-port
+channels bring full 64-byte line writes, and an address hash spreads them over
+eight slices. Each slice keeps 256 lines in SRAM and drains a line when it is
+evicted, either as an LLC inject or as a memory write. A four-bit reuse counter
+per stream signature, trained by feedback from the LLC, predicts which lines
+will not be read again. Those lines go to memory and all others to the LLC.
+
+The design is built in ASAP7 at 850 MHz (1.176 ns) on two levels. One slice
+(``iwc_slice``) is hardened once and placed eight times, as ``u_slice_0`` to
+``u_slice_7`` in four mirrored pairs along a vertical spine. The top
+(``iwc_top``) holds the fabric ports, steering, the spine stations, the outbound
+scheduler, feedback routing and the register port. What is seen at the ports
+and registers is given in "Ronaldsay-IWC interface" and is not repeated here.
+Figures that rest on the abstract SRAM views (LEF and typical-only Liberty) are
+estimates and are marked as such.
+
+Function
+--------
+
+A write is taken by the port stage of its channel. Steering hashes the address
+to a slice and sends the line up the inbound lane of the channel to the station
+beside that slice, which feeds it to the slice as two 256-bit beats. The slice
+checks the address against the lines in flight, reads the tag set and the
+counter of the signature, and decides hit or miss, way, victim and whether the
+new line is dead. The line is then written into the data macros, and a victim
+is read out in the same two-cycle slot into the drain buffer. The outbound
+scheduler books the beat bus of the slice, and the victim comes down the
+outbound lane of its port into the LLC or memory output queue.
+
+Feedback records from the LLC (consumed, or evicted unused) go to the owning
+slice and step the counter of their signature. A line whose counter has reached
+the dead threshold is inserted at re-reference value 3 with its bypass flag
+set, so it is the first candidate for eviction and is drained to memory.
+
+Slice
+-----
+
+Edges are counted from the inbound handshake as in `Pipeline and latency`_. A
+line that meets no other traffic has its tag read at edge 4, called edge n
+below.
+
+Tag staging
+~~~~~~~~~~~
+
+Staging covers all lines in flight in the slice. That is the line in the
+decision register, the line in its data write, and each victim from the
+decision edge that overwrites its tag until ``ob_accept`` for it returns. A
+victim slot (12 in all) is reserved at dispatch. The victim is compared from
+the decision register at first and takes its slot one edge later, which keeps
+the slot writes off the compare path. Addresses are compared on ``a[39:3]``.
+
+The head of the input queue is dispatched to the tag pipeline in a cycle in
+which:
+
+* the tag pipeline slot is free (one line every two cycles),
+* a drain buffer entry can be reserved,
+* a staging victim slot can be reserved,
+* its address matches no victim slot and neither the line nor the victim in the
+  decision register, nor the line in its data write.
+
+Compare and dispatch form a single-cycle loop, because a dispatch changes the
+table that the next compare reads. With 15 compares of 37 bits it is the
+hardest path in the slice, and the table is placed between the input queue and
+the tag macros. A held head holds the lines behind it.
+
+A victim stays 14 cycles in staging when nothing contends (see `Credit
+loops`_). At half a line per cycle that is 7 victims, and the other 5
+entries cover about 10 cycles of scheduler or port wait. A full table only
+holds dispatch.
+
+Counter unit
+~~~~~~~~~~~~
+
+The 2,048 counters sit in one 128x64 two-port masked macro with both ports on
+``clk_core``. An insert lookup reads its row at edge n. A feedback update reads
+at edge m, in a cycle without a lookup, and writes the stepped nibble at m+1
+through the mask. The read port returns the row as it was before a write at the
+same edge, so the unit forwards its pending write into the next lookup or
+update of that row. Back-to-back updates of one counter then each see the one
+before, which gives the one-cycle update that the specification asks for.
+Feedback records wait in a queue of 4, and each record popped returns a
+``fb_credit`` pulse.
+
+Tag pipeline
+~~~~~~~~~~~~
+
+At edge n the eight 32x46 tag macros read set ``a[7:3]``. In the next cycle the
+pipeline compares all ways, picks a hit, an invalid way or a victim, ages the
+set as `Replacement and bypass`_ says, and takes the prediction from the
+counter nibble. At edge n+1:
+
+* the decision register loads (hit, way, victim valid, victim address and
+  signature, victim bypass flag, dead flag of the new line),
+* the eight tag macros are written back,
+* the victim is covered by staging and the bypass flag of the filled way is
+  set.
+
+The ``ob_req`` pulse for the victim leaves the slice output register at edge
+n+2. The slot is two cycles, which sets the half line per cycle of one slice.
+
+Data path
+~~~~~~~~~
+
+The four 256x128 single-port data macros are all used in each slot. At edge
+n+2 they read the victim at index ``set*8+way``. At edge n+3 the victim data is
+captured into its drain buffer entry, and the new line is written at the same
+index. Reads fall on even edges of the slot and writes on odd ones, so a victim
+read always follows every earlier write of that line. This holds even for a
+line inserted at 3 and evicted by the next miss in its set.
+
+Input queue
+~~~~~~~~~~~
+
+The input queue holds 4 lines in beats, with the data fields behind a clock
+gate. The slice input register takes beat 0 at edge 3 and beat 1 at edge 4,
+each with the address and signature. A line can be dispatched as soon as
+beat 0 is registered, since its data is needed only at the write. The entry is
+freed, and ``ib_credit`` pulses, at the edge of the data write.
+
+Drain engine and drain buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drain buffer holds 6 lines of 512 data bits (behind a clock gate) with
+port, address and signature. An entry is reserved at dispatch, released at the
+decision when the line hits or fills an invalid way, and freed when beat 1 of
+its line leaves. The bypass flag of the victim (256 ungated flip-flops indexed
+``set*8+way``) picks the memory port when set and the LLC port otherwise. The
+request goes out at the decision, and lines for one port leave in request
+order. When ``ob_gnt[p]`` is sampled at edge t, beat 0 of the oldest line for
+port p leaves the output register at t+1 and beat 1 at t+2.
+
+Init and flush
+~~~~~~~~~~~~~~
+
+After reset the init sweep writes zeros into the 32 sets of the tag macros and
+the 128 counter rows in parallel, which takes 128 cycles. ``st_init_busy``
+stays 1 until it is done.
+
+On ``cfg_flush`` the slice walks sets 0 to 31. It sends flush operations
+through the tag pipeline, with the slot, reservation and staging rules of a
+line, and each one evicts the lowest valid way as a victim and clears its valid
+bit. A set is left when it has no valid way. RRPVs stay as they are. Once every
+staging victim has been accepted, ``st_flush_done`` pulses once.
+
+Top
+---
+
+Port stages
+~~~~~~~~~~~
+
+Every fabric port has a registered port stage, so no ready depends on a valid
+or on another port. The inbound and feedback stages hold two entries each to
+keep full rate behind a registered ready. The head of one inbound channel may
+leave only while neither entry of the other channel holds an older write to the
+same line. The check compares ``a[39:0]`` and keeps an age order over all four
+entries, with channel 0 older for handshakes in the same cycle.
+
+Steering
+~~~~~~~~
+
+Steering hashes the head address of each channel and loads the line, with its
+slice number, ``a[39:3]``, signature and an older bit, into the lane register of
+the channel at edge 1. It sends only against a free station buffer entry and
+counts 3 per slice. When both heads need the last entry of one slice, the older
+one goes first.
+
+Stations
+~~~~~~~~
+
+``u_station_k`` sits on the spine beside pair k (slices 2k and 2k+1). For each
+slice it holds:
+
+* a buffer of 3 lines that either lane can write in any cycle, kept in arrival
+  order with the older lane first within a cycle,
+* the count of the 4 input queue credits of the slice and the boundary register
+  that feeds the slice one beat per cycle against them,
+* the outbound boundary register and a gearbox that joins two beats into a line
+  and drives the outbound lane of its port,
+* registers for the credits, requests, grants, acceptances and feedback that
+  pass between the slice and the south region.
+
+With the buffer empty, beat 0 goes to the boundary register at the edge that
+writes the buffer. Lanes between stations carry no register, so the latency is
+the same at all pairs.
+
+Outbound scheduler and output queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One joint scheduler in the south region counts the request pulses of each slice
+for each port. It grants round-robin per port and only against a credit of the
+output queue of that port. In one cycle a port grants at most one slice, and a
+slice is granted for at most one port and never twice within two cycles. When
+both ports pick the same slice, it goes to the port that did not have it last
+time, and the other port grants its next candidate. The outbound lanes are
+AND-OR buses, and the schedule gives each lane one driver per cycle.
+
+Each output queue holds 8 lines, drives its port from registers and records the
+slice of each line. When the port takes a line, the queue returns ``ob_accept``
+to that slice through its station. The top rebuilds ``a[2:0]`` from the slice
+number and ``a[39:3]``.
+
+Feedback routing
+~~~~~~~~~~~~~~~~
+
+The record at the head of the feedback port stage is hashed on
+``fb_data[39:0]`` and sent to its slice through the station register, against 4
+feedback credits per slice. A slice that is slow to take records holds back
+the records behind it, as "Ronaldsay-IWC interface", section "Feedback port",
+allows.
+
+Register block
+~~~~~~~~~~~~~~
+
+The ``clk_reg`` side runs the four-phase handshake and serves ``ID`` and
+``PORT_STATUS``. The other registers live in the core, which serves a request
+only after it has seen the request low since its own reset. The core flip-flop
+``core_busy`` is set by a core reset and cleared when all slices have finished
+their init sweeps. Seen through a synchronizer in ``clk_reg``, it makes pending
+and new accesses to core registers end with ``reg_err``. The core holds
+``CONTROL`` (sent to the slices as ``cfg_predict_en`` and ``cfg_dead_thresh``),
+the four counters and the flush sequence. The crossings are listed in `Clocks
+and crossings`_.
+
+Pipeline and latency
+--------------------
+
+From the inbound handshake to the decision, when the line meets no other
+traffic:
+
+==== ===================================================================
+Edge Register loaded
+==== ===================================================================
+0    port stage (handshake)
+1    steering lane register
+2    station buffer and station boundary register (beat 0)
+3    slice input register (beat 0), staging compare in the next cycle
+4    tag and counter macros take the read address
+5    decision register
+==== ===================================================================
+
+The decision comes 5 cycles after the handshake at every pair, against the 8
+allowed, so a line can wait up to 3 cycles in the input queue. A checker on the
+decision signal measures this, since the testbench sees only the ports.
+
+Credit loops
+------------
+
+A loop runs from the edge at which a credit is taken to the edge at which a line
+can use it again. A loop of L cycles at R lines per cycle needs L times R
+credits. On the inbound side one slice takes at most half a line per cycle:
+
+==== ============================================== ==========================
+Edge Station buffer (3 lines)                       Input queue (4 lines)
+==== ============================================== ==========================
+1    lane register, station credit taken
+2    entry written, beat 0 to the boundary register queue credit taken
+3    beat 1 to the boundary register, entry free    beat 0 in the slice
+4    credit pulse in the station register           beat 1, tag read
+5    steering count holds the credit                decision
+6    next lane register load with that credit       victim read
+7                                                   data write, entry free,
+                                                    ``ib_credit`` register
+8                                                   credit in the station
+9                                                   station count holds it
+10                                                  next beat 0 with it
+==== ============================================== ==========================
+
+* The station loop is 5 cycles, which needs 2.5 lines, so the buffer holds 3.
+* The queue loop is 8 cycles, which needs 4 lines with nothing to spare. So
+  ``ib_credit`` must leave at the edge of the data write, and a register added
+  to this loop costs rate into one slice.
+
+On the outbound side, for a victim decided at edge 5 and granted at edge 9:
+
+==== =====================================================================
+Edge Event
+==== =====================================================================
+4    dispatch, drain buffer entry reserved
+5    decision, victim covered by staging
+6    ``ob_req`` on the slice pin
+7    request in the station register
+8    scheduler count
+9    grant register, output queue credit taken
+10   grant in the station register
+11   slice samples ``ob_gnt``
+12   beat 0 leaves the slice
+13   beat 1 leaves the slice, drain buffer entry free
+14   line complete in the station, next dispatch can take the freed entry
+15   output queue written, line offered
+16   port transfer, queue entry free, credit counted
+17   next grant with that credit, acceptance leaves the queue
+18   acceptance in the station register
+19   slice samples ``ob_accept``, victim leaves staging
+==== =====================================================================
+
+* The drain loop is 10 cycles (edge 4 to 14). At half a line per cycle that
+  needs 5 lines, and the sixth gives a lone slice two cycles of scheduler wait.
+  In the two-line workload a slice runs at a quarter line per cycle, and 6
+  lines cover a loop of 24 cycles. The depth lies within the 2 to 6 lines that
+  the requirements accept and follows from this loop, not from a cell count.
+* The grant round trip is 8 cycles (edge 9 to 17). At one line per cycle per
+  port that needs 8 lines, with nothing to spare, since the credit is already
+  counted at the edge of the transfer.
+* A victim stays in staging 14 cycles (edge 5 to 19).
+
+Throughput
+----------
+
+The spine carries two 512-bit inbound lanes and two 512-bit outbound lanes, one
+per port. Each lane moves one line per cycle, so the lanes alone give exactly
+the two lines per cycle of the target (108.8 GB/s). The outbound side reaches
+two only when drains split evenly between the ports, and one when all go to one
+port. A lane slot is never tied to the beat port of a slice, because the station
+buffer takes a line from either lane in any cycle.
+
+Each slice takes half a line per cycle. Its beat path moves one 256-bit beat a
+cycle, the tag pipeline takes one line per two-cycle slot, and in each slot each
+data macro does one read and one write. Eight slices can take four lines per
+cycle, twice what the lanes bring, and the hash spreads a sequential stream
+evenly over them. The workload run measures the figure with two sequential
+streams, trained signatures and all outbound ports ready, and prints
+``FIGURE lines_per_kcycle`` (goal 2,000).
+
+Memories
+--------
+
+====================== ===== =================== ================================
+Macro                  Count Size (um, estimate) Use
+====================== ===== =================== ================================
+``fakeram_32x46``      8     6.08 x 11.2         tags, one macro per way, 32 sets
+``fakeram_256x128``    4     16.72 x 84.0        data, 256 lines of 512 bits
+``fakeregfile_128x64`` 1     8.36 x 33.6         2,048 four-bit counters
+====================== ===== =================== ================================
+
+====== ============ ==========================================
+Bits   Tag field    Note
+====== ============ ==========================================
+31:0   tag          ``a[39:8]``
+32     valid        cleared by the init sweep and by a flush
+34:33  RRPV         two-bit re-reference value
+45:35  signature    sent with an LLC inject
+====== ============ ==========================================
+
+Data macros 0 and 1 hold beat 0 (line bits 255:0) and macros 2 and 3 hold beat 1
+(bits 511:256), all at index ``set*8+way``. The counter macro holds 16 counters
+per row. Row ``sig[10:4]`` is read, and counter ``k = sig[3:0]`` sits in bits
+``4k+3:4k``. The bypass flags are kept in 256 flip-flops outside the tag entry.
+
+The macros sit behind the wrappers ``iwc_tag_ram``, ``iwc_data_ram`` and
+``iwc_counter_ram``. The kit's RAM models OR the write data into the array, and
+its register file model has the wrong ports, so we keep behavioural models of
+all three (read-first, registered read data, unknown output in a cycle without
+an access).
+
+Replacement and bypass
+----------------------
+
+Replacement is the two-bit static re-reference interval prediction of
+"Introducing Hierarchy-Awareness in Replacement and Bypass Algorithms for
+Last-Level Caches", section 1. A fill is inserted at 2 and a rewrite hit sets
+the way to 0. The victim is the lowest way at 3. If no way is at 3, all ways are
+aged by 3 minus the largest value in one step, which picks the same victim as
+aging by one until a way reaches 3.
+
+Two rules complete the scheme for this cache:
+
+* A miss with an invalid way fills the lowest invalid way and ages nothing.
+  Aging runs only when all ways are valid and none is at 3.
+* A line predicted dead is inserted at 3 instead of 2, with its bypass flag
+  set, and is drained to memory. A live line has the flag clear and goes to the
+  LLC with its signature.
+
+A write is predicted dead when ``CONTROL.predict_en`` is set and its counter is
+at least ``CONTROL.dead_threshold``. Feedback steps the counter down for a
+consumed line and up for a line evicted unused, saturating at 0 and 15. The
+outcome of each case is given in "Ronaldsay-IWC interface", section "Cache
+behaviour".
+
+The slice number is the XOR of the 3-bit groups of the line address, as
+"Ronaldsay-IWC interface", section "Slice hash and line fields", defines. The
+eight lines of an aligned block go to eight different slices, so a sequential
+stream visits the slices in turn. Steering computes the hash for writes, and
+feedback routing for records.
+
+Ordering
+--------
+
+The order promised at the ports is in "Ronaldsay-IWC interface", section
+"Order". It is kept as follows:
+
+* Two writes to one line on different channels leave the port stages in
+  handshake order, through the same-line hold over both entries of the other
+  channel.
+* Steering sends the older head first when both need one credit, and the
+  station buffer keeps arrival order with the older lane first in a cycle.
+* In the slice, a write to a line that is in the tag pipeline or still being
+  drained waits in the input queue, because staging holds it.
+* A victim is covered by staging from the edge that overwrites its tag until
+  its port accepts it, so a newer write of the line cannot overtake the older drain
+  on the other port.
+* Data macro reads and writes alternate in pipeline order, so a victim read
+  sees all earlier writes of its line.
+* For each slice and port, requests, the drain buffer, the output queue and
+  acceptances are first in, first out.
+* Counter lookups and updates see all earlier updates through forwarding.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are independent, and each is synchronized by
+two flip-flops in its own domain (``iwc_sync``). Registers use synchronous
+reset, since the ASAP7 scan flip-flops have no asynchronous reset. The slices
+take the synchronized core reset from the top.
+
+* A core reset alone clears all lines, queues, credits, counters and core
+  registers, and drops the transfers in flight. The fabric readys and valids
+  fall and stay low through the init sweep. The register side goes on serving
+  ``ID`` and ``PORT_STATUS`` and refuses core registers through ``core_busy``.
+* A register reset alone returns the handshake to idle and leaves the core as
+  it was. An access that the core has started completes once, and one that it
+  has not started is never carried out, because the core must see the request
+  low before it serves another.
+
+The visible effects are given in "Ronaldsay-IWC interface", section "Resets".
+Control state (valids, credits, pointers, counts and bypass flags) is
+on ungated flip-flops, because a synchronous reset cannot reach a flip-flop
+whose clock gate is closed. Only wide data fields are gated.
+
+Flush
+-----
+
+A write to ``FLUSH`` starts this sequence in the core:
+
+#. Lower ``in0_ready`` and ``in1_ready``.
+#. Wait until both inbound port stages are empty and all credits, from steering
+   to the stations and from the stations to the slices, have returned.
+#. Pulse ``cfg_flush`` to the eight slices.
+#. Wait for all eight ``st_flush_done`` pulses, each of which follows the
+   acceptance of every line that its slice drained.
+#. Clear ``FLUSH.busy`` and raise the inbound readys.
+
+Step 2 puts each write accepted before the flush into its cache before the
+sweep passes its set. Step 4 lets ``busy`` fall only once the drains have left
+the design, even with a port stalled.
+
+Scan
+----
+
+In mode ``shift`` ``scan_en`` is 1, and each flip-flop is on a chain of its own
+clock domain. Chains are stitched by location in the layout, and the RTL ties
+the scan outputs to 0.
+
+* The slice has 2 chains of about 3,700 flip-flops.
+* The top has 9 chains. Chain k (0 to 7) runs through the core flip-flops of
+  the top near slice k and then through both chains of ``u_slice_k`` in
+  series. Chain 8 holds the ``clk_reg`` flip-flops.
+* A lockup latch is placed where a chain crosses the slice boundary, since the
+  clock arrivals on the two sides differ by the insertion delay of the slice.
+
+Clock gates take ``scan_en`` as test enable, so gated flip-flops shift too, and
+``scan_en`` gets a buffer tree of its own.
+
+Clocks and crossings
+--------------------
+
+================ ============ ===== =========== ================================
+SDC clock        Port         Mode  Period (ns) Note
+================ ============ ===== =========== ================================
+``clk_core``     ``clk_core`` func  1.176       850 MHz
+``clk_reg``      ``clk_reg``  func  10.0        asynchronous to ``clk_core``
+``clk_scan``     ``clk_core`` shift 10.0        scan shift, 100 MHz
+``clk_scan_reg`` ``clk_reg``  shift 10.0        asynchronous to ``clk_scan``
+================ ============ ===== =========== ================================
+
+================================= ============= ====================================
+Crossing                          Direction     Scheme
+================================= ============= ====================================
+register request                  reg to core   two-flop synchronizer
+core acknowledge                  core to reg   two-flop synchronizer
+``core_busy``                     core to reg   two-flop synchronizer
+write, address and write data     reg to core   held while the request is high
+read data and error               core to reg   held while the acknowledge is high
+``rst_core_n``, ``rst_reg_n``     pin to domain reset synchronizer in its own domain
+================================= ============= ====================================
+
+The held paths are bounded by a maximum delay of one core period, which is well
+inside the two synchronizer cycles of the signal that qualifies them. The
+clocks are otherwise asynchronous groups.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+First cut of the outline (estimate):
+
+============================================= ====================
+Item                                          Value
+============================================= ====================
+cells, about 22,000 with scan flip-flops      3,500 um2
+growth from hold buffers, tree and repair     8 to 24%
+macros (4 x 1,404 + 8 x 68 + 281)             6,444 um2
+cells and macros after routing                10,200 to 10,800 um2
+core at 53% utilization                       about 20,000 um2
+outline at 1.6:1, long edge vertical          112 x 179 um
+============================================= ====================
+
+The height stays at 172 um or more, so that two 84 um data macros stack in one
+column with their halos. The cell area above assumed about 6,400 flip-flops.
+The 6-line drain buffer and the 12 staging victims bring that to about 7,400
+(see `Size`_), which adds about 370 um2 and can take the core to about
+21,000 um2 (115 x 184 um). The first synthesis settles the outline, and
+utilization is measured on the routed slice.
+
+The east slice is drawn in R0 with the spine on its west edge:
+
+* All 649 signal pins are on the west edge on M4, the horizontal layer,
+  byte-lane interleaved in the order of the station (``ib_data`` byte k, then
+  ``ob_data`` byte k), with addresses, signatures, control, clock, reset and
+  scan in the middle. They take about one M4 track in six.
+* The four data macros stand in two columns of two against the east edge, pins
+  facing west, with a routing channel between the columns. M1 to M4 are blocked
+  over them, so the nets of the outer column cross the inner column on M6.
+* The logic lies in data-flow order between the pin edge and the data macros,
+  with the tag macros in a column beside the tag pipeline and the counter macro
+  beside the counter unit. The drain buffer, read mux and outbound registers
+  lie along the pin edge.
+* The slice routes on M1 to M6 and has its supply pins on M6. The west slices
+  are the same block placed MY, which keeps the pin order along the spine edge.
+
+Top
+~~~
+
+Four pairs stack up the spine, pair 0 at the bottom, with plain channels of at
+most 10 um between stacked slices. The spine wires at its foot are:
+
+==================================================== =========
+Wires                                                Count
+==================================================== =========
+two inbound lanes (line, address, signature, slice)  1,130
+two outbound lanes (line, address, signature)        1,124
+credits, requests, grants, acceptances, feedback     170
+configuration, status, reset and scan                40
+==================================================== =========
+
+At 75% of the M5 and M7 tracks (20.8 and 15.6 tracks per um), about 2,460
+wires need 90 um, and with the stations the spine is about 120 um wide. The top
+routes up to M7 and has no horizontal layer over a slice, so no lane can leave
+the spine.
+
+The die is about 350 x 830 um (estimate), and it grows with the slice
+outline. Below pair 0 a south region holds the
+port stages, steering, the scheduler, the output queues, feedback routing and
+the register block, and pair 3 sits about 560 um above it. The fabric pins are
+on the south edge in the order given in "Ronaldsay-IWC interface", section "Pin
+order". The register port, ``clk_reg``, both resets and the scan ports are on
+the west edge. ``clk_core`` enters the south edge at the spine axis.
+
+Power
+-----
+
+M8 and M9 carry the top grid, with via stacks down to the M6 straps of the
+slices. The grid is fed at points on M9 that stand for the bump field above the
+partition, on a 150 um pitch for each net, with VDD and VSS offset by half a
+pitch. That pitch is our assumption until chip integration gives a bump map.
+
+The static drop limit of 2.5% per rail is split between the levels, since
+their drops add. The slice gets 1.0% (6.3 mV at 0.63 V) and the top 1.5%
+(9.45 mV).
+
+Macro power is taken as 3.0 mW per data macro, 0.6 mW per tag macro and 1.0 mW
+for the counter macro, which gives 17.8 mW per slice and 142 mW for the eight
+(estimate).
+
+Clocking and budgets
+--------------------
+
+The core tree of the top runs up the spine and branches at each pair to the
+station and the two slice clock pins. Its balance counts the insertion delay of
+the slice from the timing view of the slice. The slice trees are built at slice
+level.
+
+Every slice data port is registered on both sides of the boundary, and the
+station sits beside its pair, so a boundary path has a short wire at any
+height. What differs between contexts is the clock arrival, which the budget
+must absorb:
+
+* The first budget gives each side half the period, 0.588 ns of input and
+  output delay from the mean clock arrival at the slice pins. One set is
+  applied unchanged to all eight instances.
+* Inside the slice that leaves 1.176 - 0.588 - 0.035 = 0.553 ns from the pin to
+  the port register, less its setup time.
+* Flat timing across both levels with extracted parasitics, at SS and FF in
+  both modes, then gives the slack of each port in each context.
+* The budget is revised once from that run. Each port moves toward the side
+  with more slack in its worst context, and one set still serves all eight. The
+  slice is closed again against it, and per-port slack before and after goes
+  into the run record. This has not been run yet.
+
+Fabric ports have 470 ps of input and output delay, so each goes straight to or
+from a port register, with 1.176 - 0.470 - 0.035 = 0.671 ns left for the wire
+from the south edge. The register port has 5 ns on ``clk_reg``. Setup
+uncertainty is 35 ps and hold 8 ps, with 5% OCV on cells and nets and 10% on
+the typical-only SRAM views. The RAM inputs need about 50 ps of hold at every
+corner (estimate), so room is left for hold buffers on about 1,100 of them in
+each slice.
+
+Size
+----
+
+Flip-flops by unit, from the widths above:
+
+======================================================= ==========
+Slice                                                   Flip-flops
+======================================================= ==========
+input register and input queue (4 lines)                2,550
+staging (12 victims and 2 lines in the pipe)            530
+tag pipeline, decision register and bypass flags        410
+counter unit and feedback queue                         150
+drain buffer (6 lines) and outbound register            3,680
+init, flush and configuration                           50
+total                                                   7,400
+======================================================= ==========
+
+======================================================= ==========
+Top                                                     Flip-flops
+======================================================= ==========
+inbound port stages (two entries each)                  2,250
+feedback port stage                                     130
+steering lane registers                                 1,130
+station buffers (3 lines for each slice)                13,440
+station boundary registers and outbound gearboxes       6,950
+output queues (8 lines per port)                        9,060
+credits, scheduler, feedback routing, register block    800
+total                                                   33,800
+======================================================= ==========
+
+The slice should stay near the 22,000 cells of the requirements. The top will be
+far above its 17,000 cells because of its buffering. With the muxes of the
+stations and output queues and the AND-OR lanes, we expect about 50,000 cells
+from synthesis, and the lane repeaters added in placement come on top. The
+sign-off size check allows 1.5 times the specification's 34,000 cells for the
+top, that is 51,000, so the top is at risk there. The first synthesis counts both levels, the planned
+sizes are corrected from that count, and nothing is padded or cut to meet an
+estimate.
+
+Protocol models
+---------------
+
+Ordering of writes to one line is a main job of the block, so the message
+protocol and the slice pipeline are model-checked at the smallest size at
+which two writes to one line collide. A third model covers the register
+handshake with both resets as free events. The models, their findings, what
+had to be decided for them and what they leave out are described in
+"Ronaldsay-IWC protocol models". Each counterexample is a testbench case.
+
+Checks
+------
+
+The sign-off command judges each level against the specification's limits. Our
+own scripts check the rest:
+
+========================================== =====================================
+Check                                      Target
+========================================== =====================================
+flat timing of the top with all slices     no violation on a boundary path in
+                                           any context, SS and FF, both modes
+per-port slack tables                      recorded before and after rebudget
+slice utilization, routed                  53%
+channels between stacked slices            10 um or less
+SLVT share, per level                      32% or less
+spine tracks after global route            75% or less of M5 and M7
+decision latency                           8 cycles or less (5 expected)
+counter update with forwarding             one cycle
+scan shift through all chains              each chain shifts a pattern
+four-state simulation after reset          no control output unknown
+floorplan and scan rules, in CI            utilization, keep-outs, pin sides,
+                                           macro orientation, chains, layers
+========================================== =====================================
