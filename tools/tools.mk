@@ -1,0 +1,12 @@
+# SYNTHESIS
+SYNTH := gatesyn tools/synth.tcl
+
+# PLACE AND ROUTE
+PNR := laypnr -exit
+export REPAIR_DESIGN_ARGS := -case_ports
+
+# SIMULATION
+SIM := poppy sim
+
+# EQUIVALENCE
+EQUIV := eqcheck --config
