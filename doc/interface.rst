@@ -66,7 +66,8 @@ We use the usual rules on every fabric port:
   ``valid`` in the same cycle.
 * ``in0_ready``, ``in1_ready`` and ``fb_ready`` are 0 and ``llc_valid`` and
   ``mem_valid`` are 0 while the core is in reset and while the init sweep runs
-  after it. They are also 0 while a flush is in progress (see `Flush`_).
+  after it. ``in0_ready`` and ``in1_ready`` are also 0 while a flush is in
+  progress (see `Flush`_).
 
 Slice hash and line fields
 --------------------------
@@ -154,10 +155,10 @@ leave open is free, and the testbench must accept every such order.
 * For each line, a drain of older data is never accepted at an outbound port
   after a drain of newer data, over both ports. A drain carries the data of
   the newest write to that line that the slice has applied before the drain.
-* Each slice takes writes to its own lines in one order. When every write
-  comes in on one channel, that order is the channel's handshake order. When
-  both channels carry writes to one slice, writes to different lines may be
-  taken in either order.
+* Each slice takes writes to its own lines in one order. When every write to
+  a slice comes in on one channel, that order is the channel's handshake
+  order. When both channels carry writes to one slice, writes to different
+  lines may be taken in either order.
 * For one slice and one outbound port, drains are offered in the order in
   which the slice chose them.
 * Between slices, and between the two outbound ports, the order is free.
@@ -178,8 +179,9 @@ With every outbound port ready and no line rewritten while in flight:
   port;
 * one slice takes half a line per cycle;
 * a stalled outbound port stops only the slices whose drain buffers fill with
-  lines for it; memory drains go on while the LLC port is stalled, until a
-  slice's drain buffer holds only LLC lines.
+  lines for it; memory drains go on while the LLC port is stalled, and each
+  slice goes on taking writes until its drain buffer or its table of lines in
+  flight holds only LLC lines.
 
 The workload figure ``lines_per_kcycle`` is the number of lines accepted at both
 inbound ports over a window of at least 4,000 cycles of steady state,
@@ -213,9 +215,10 @@ core alone      Every cache line, queue, credit, drain in flight, counter and
                 accepted and not yet drained are lost. The fabric readys and
                 valids are 0 from the third edge after ``rst_core_n`` falls.
                 When it rises, the init sweep clears the tag valid bits and
-                counters, which takes 128 cycles plus a few; the readys then
-                rise. The register port goes on serving; accesses that need the
-                core end with ``reg_err`` until the sweep is done.
+                counters, and the readys rise at most 150 cycles later. The
+                register port goes on serving; accesses that need the core
+                end with ``reg_err`` until ``PORT_STATUS.core_ready`` reads 1,
+                which can be some ``clk_reg`` cycles after the readys rise.
 register alone  The register handshake returns to idle: ``reg_ack`` and
                 ``reg_err`` fall within three ``clk_reg`` edges and stay 0
                 until the reset ends. The core and its registers keep their
@@ -243,11 +246,14 @@ An access is a four-phase handshake on ``clk_reg``:
 
 Registers marked *port* are served in the ``clk_reg`` domain and never refuse.
 Registers marked *core* live in the core domain; while the core is in reset or
-its init sweep runs, an access to them ends with ``reg_err`` 1, has no effect,
-and reads 0. A core reset during an access to a core register also ends it
-with ``reg_err`` 1; the reset removes any effect that the access had. An
-address that holds no register, and a write to a read-only register, end with
-``reg_err`` 1 and have no effect; reads of them return 0.
+its init sweep runs (``PORT_STATUS.core_ready`` 0), an access to them ends
+with ``reg_err`` 1, has no effect, and reads 0. A core reset during an access
+to a core register ends it with ``reg_err`` 1, unless the core had already
+acknowledged it, and in both cases the reset removes any effect that the
+access had. An address that holds no register (every address whose bits 1:0
+are not 0 among them), and a write to a read-only register, end with
+``reg_err`` 1 and have no effect; reads of them return 0. Bits that the table
+does not name read 0.
 
 ==== ================ ===== ====== ============================================
 Addr Name             Where Access Fields
@@ -279,7 +285,8 @@ write is then ignored, without error). The flush lowers ``in0_ready`` and
 ``in1_ready``, waits until every line accepted before it is in its slice's
 cache, then drains every valid line of every slice and invalidates it.
 ``FLUSH.busy`` falls once the last of those drains has been accepted at its
-port; the inbound readys then rise again. A flush therefore covers every write
+port, together with every drain that was in flight when the flush started;
+the inbound readys then rise again. A flush therefore covers every write
 accepted before the register write reached the core. Feedback is taken as
 usual during a flush. The RRPVs and counters are left as they are.
 

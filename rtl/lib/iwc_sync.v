@@ -5,14 +5,21 @@ module iwc_sync (
   output wire data_out
 );
 
-  reg first_stage;
-  reg second_stage;
+  // The kit's flops have only an inverted output, so the stages are chained
+  // QN to D and the second QN restores the polarity. Written as cells because
+  // synthesis would otherwise put an inverter between the stages.
+  wire first_stage_n;
 
-  always @(posedge clk) begin
-    first_stage <= data_in;
-    second_stage <= first_stage;
-  end
+  DFFHQNx1_ASAP7_75t_R u_first_stage (
+    .CLK (clk),
+    .D   (data_in),
+    .QN  (first_stage_n)
+  );
 
-  assign data_out = second_stage;
+  DFFHQNx1_ASAP7_75t_R u_second_stage (
+    .CLK (clk),
+    .D   (first_stage_n),
+    .QN  (data_out)
+  );
 
 endmodule
