@@ -1,0 +1,41 @@
+# Ronaldsay-IWC build and checks
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/iwc_slice.mk
+include flow/iwc_top.mk
+
+LEVELS := iwc_slice iwc_top
+SIGNOFF := signoff
+SIGNOFF_OUT := build/signoff
+
+.PHONY: help ci function early model signoff
+
+help:
+	@echo "make ci        the checks that CI runs"
+	@echo "make function  testbench, design rules and mutants at both levels"
+	@echo "make early     constraints and taps of both levels before routing"
+	@echo "make model     the protocol models (outside CI)"
+	@echo "make signoff   every level rebuilt to GDS and signed off (outside CI)"
+
+# FUNCTION
+# Each level runs the same bench; the slice is tested where it stands.
+function:
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants \
+	        --out $(SIGNOFF_OUT)/$$level-function || exit 1; \
+	done
+
+# EARLY CONSTRAINT CHECKS
+early: iwc_slice-place iwc_top-synth
+	$(SIGNOFF) run signoff/iwc_slice.toml --early $(IWC_SLICE)/4_place.def --out $(SIGNOFF_OUT)/iwc_slice-early
+	$(SIGNOFF) run signoff/iwc_top.toml --early $(IWC_TOP_SYNTH)/iwc_top.v --out $(SIGNOFF_OUT)/iwc_top-early
+
+# PROTOCOL MODELS
+model:
+	$(MAKE) -C model
+
+# CONTINUOUS INTEGRATION
+ci: function iwc_slice-place iwc_slice-check iwc_slice-check-bad early
