@@ -33,8 +33,10 @@ set_design_rules -same_polarity
 
 # HIERARCHY
 # Units are optimised across their borders and regrouped afterwards, so each
-# cell of the flat netlist carries the name of its unit.
-set_keep_hierarchy -all -across
+# cell of the flat netlist carries the name of its unit. Modules listed in
+# SYNTH_KEEP_MODULES keep their borders, and no logic moves across them.
+set keep_modules [expr {[info exists ::env(SYNTH_KEEP_MODULES)] ? $::env(SYNTH_KEEP_MODULES) : ""}]
+set_keep_hierarchy -all -across {*}$keep_modules
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)

@@ -10,3 +10,4 @@ SIM := poppy sim
 
 # EQUIVALENCE
 EQUIV := eqcheck --config
+include $(dir $(lastword $(MAKEFILE_LIST)))equiv.mk
