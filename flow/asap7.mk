@@ -46,4 +46,14 @@ export MAX_ROUTING_LAYER := M6
 # RUNS
 export NUM_CORES := 4
 
+# CONTENT STAMPS
+# A stage depends on a stamp of its sources rather than on their dates, since
+# a fresh checkout dates every file anew. The stamp holds the sources' md5
+# sums and is rewritten only when one of them, or the list, changes.
+content_stamp = mkdir -p $(@D) && md5sum $(filter-out FORCE,$^) > $@.new && \
+    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 endif

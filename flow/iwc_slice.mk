@@ -1,7 +1,8 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))asap7.mk
 
 IWC_SLICE := build/iwc_slice
-IWC_SLICE_RTL = $(wildcard rtl/lib/*.v rtl/slice/*.v)
+IWC_SLICE_STAMPS := $(IWC_SLICE)/stamps
+IWC_SLICE_RTL = $(sort $(wildcard rtl/lib/*.v rtl/slice/*.v))
 IWC_SLICE_BUDGET := constraints/iwc_slice_budget.tcl
 IWC_SLICE_SDC := constraints/iwc_slice_func.sdc
 
@@ -30,12 +31,14 @@ iwc_slice_stage = mkdir -p $(IWC_SLICE)/reports $(IWC_SLICE)/logs && \
     $(IWC_SLICE_ENV) $(2) $(PNR) flow/iwc_slice/$(1).tcl > $(IWC_SLICE)/logs/$(1).log 2>&1 \
     || { tail -30 $(IWC_SLICE)/logs/$(1).log; exit 1; }
 
-.PHONY: iwc_slice-synth iwc_slice-floorplan iwc_slice-pdn iwc_slice-scan iwc_slice-place
-.PHONY: iwc_slice-check iwc_slice-check-bad iwc_slice-image iwc_slice-clean
+.PHONY: iwc_slice-synth iwc_slice-floorplan iwc_slice-pdn iwc_slice-scan iwc_slice-place iwc_slice-netlist
+.PHONY: iwc_slice-check iwc_slice-check-bad iwc_slice-equiv iwc_slice-equiv-bad iwc_slice-image iwc_slice-clean
 
 # SYNTHESIS
 iwc_slice-synth: $(IWC_SLICE)/synth/iwc_slice.v
-$(IWC_SLICE)/synth/iwc_slice.v: $(IWC_SLICE_RTL) $(IWC_SLICE_SDC) $(IWC_SLICE_BUDGET) tools/synth.tcl
+$(IWC_SLICE_STAMPS)/synth.md5: $(IWC_SLICE_RTL) $(IWC_SLICE_SDC) $(IWC_SLICE_BUDGET) tools/synth.tcl FORCE
+	@$(content_stamp)
+$(IWC_SLICE)/synth/iwc_slice.v: $(IWC_SLICE_STAMPS)/synth.md5
 	mkdir -p $(@D)
 	DESIGN_NAME=iwc_slice VERILOG_FILES="$(IWC_SLICE_RTL)" SYNTH_BLACKBOXES= SYNTH_RESETS=rst_core_n \
 	    SDC_FILE=$(IWC_SLICE_SDC) LIB_FILES="$(SS_LIB_FILES)" SYNTH_EFFORT=medium \
@@ -44,27 +47,41 @@ $(IWC_SLICE)/synth/iwc_slice.v: $(IWC_SLICE_RTL) $(IWC_SLICE_SDC) $(IWC_SLICE_BU
 
 # FLOORPLAN
 iwc_slice-floorplan: $(IWC_SLICE)/1_floorplan.odb
-$(IWC_SLICE)/1_floorplan.odb $(IWC_SLICE)/1_floorplan.def &: $(IWC_SLICE)/synth/iwc_slice.v flow/iwc_slice.mk \
-        flow/iwc_slice/floorplan.tcl flow/iwc_slice/setup.tcl $(IWC_SLICE_SDC) $(IWC_SLICE_BUDGET)
+$(IWC_SLICE_STAMPS)/floorplan.md5: flow/iwc_slice.mk flow/iwc_slice/floorplan.tcl flow/iwc_slice/setup.tcl \
+        $(IWC_SLICE_SDC) $(IWC_SLICE_BUDGET) FORCE
+	@$(content_stamp)
+$(IWC_SLICE)/1_floorplan.odb $(IWC_SLICE)/1_floorplan.def &: $(IWC_SLICE)/synth/iwc_slice.v \
+        $(IWC_SLICE_STAMPS)/floorplan.md5
 	$(call iwc_slice_stage,floorplan,)
 
 # POWER GRID
 iwc_slice-pdn: $(IWC_SLICE)/2_pdn.odb
-$(IWC_SLICE)/2_pdn.odb $(IWC_SLICE)/2_pdn.def &: $(IWC_SLICE)/1_floorplan.odb \
-        flow/iwc_slice/pdn.tcl flow/iwc_slice/setup.tcl
+$(IWC_SLICE_STAMPS)/pdn.md5: flow/iwc_slice/pdn.tcl flow/iwc_slice/setup.tcl FORCE
+	@$(content_stamp)
+$(IWC_SLICE)/2_pdn.odb $(IWC_SLICE)/2_pdn.def &: $(IWC_SLICE)/1_floorplan.odb $(IWC_SLICE_STAMPS)/pdn.md5
 	$(call iwc_slice_stage,pdn,INPUT_DB=$<)
 
 # SCAN
 iwc_slice-scan: $(IWC_SLICE)/3_scan.odb
-$(IWC_SLICE)/3_scan.odb $(IWC_SLICE)/3_scan.def &: $(IWC_SLICE)/2_pdn.odb \
-        flow/iwc_slice/scan.tcl flow/iwc_slice/setup.tcl
+$(IWC_SLICE_STAMPS)/scan.md5: flow/iwc_slice/scan.tcl flow/iwc_slice/setup.tcl FORCE
+	@$(content_stamp)
+$(IWC_SLICE)/3_scan.odb $(IWC_SLICE)/3_scan.def &: $(IWC_SLICE)/2_pdn.odb $(IWC_SLICE_STAMPS)/scan.md5
 	$(call iwc_slice_stage,scan,INPUT_DB=$<)
 
 # PLACEMENT
 iwc_slice-place: $(IWC_SLICE)/4_place.odb
-$(IWC_SLICE)/4_place.odb $(IWC_SLICE)/4_place.def &: $(IWC_SLICE)/3_scan.odb \
-        flow/iwc_slice/place.tcl flow/iwc_slice/setup.tcl $(IWC_SLICE_SDC) $(IWC_SLICE_BUDGET)
+$(IWC_SLICE_STAMPS)/place.md5: flow/iwc_slice/place.tcl flow/iwc_slice/setup.tcl \
+        $(IWC_SLICE_SDC) $(IWC_SLICE_BUDGET) FORCE
+	@$(content_stamp)
+$(IWC_SLICE)/4_place.odb $(IWC_SLICE)/4_place.def &: $(IWC_SLICE)/3_scan.odb $(IWC_SLICE_STAMPS)/place.md5
 	$(call iwc_slice_stage,place,INPUT_DB=$<)
+
+# NETLIST
+iwc_slice-netlist: $(IWC_SLICE)/4_place.v
+$(IWC_SLICE_STAMPS)/netlist.md5: flow/iwc_slice/netlist.tcl FORCE
+	@$(content_stamp)
+$(IWC_SLICE)/4_place.v $(IWC_SLICE)/4_place_noscan.v &: $(IWC_SLICE)/4_place.odb $(IWC_SLICE_STAMPS)/netlist.md5
+	$(call iwc_slice_stage,netlist,INPUT_DB=$<)
 
 # FLOORPLAN AND SCAN CHECK
 iwc_slice-check: $(IWC_SLICE)/4_place.def
@@ -83,6 +100,36 @@ iwc_slice-check-bad: $(IWC_SLICE)/4_place.def
 	grep -q "^FAIL pins .*ob_data\[0\]" $(IWC_SLICE)/cases/check.log
 	@echo "the check failed on the moved pin, as it must"
 
+# EQUIVALENCE
+# The placed netlist against the RTL, with the macros compared at their pins
+# and scan shift held off. The RTL ties the scan outputs low, so they are left
+# out of both sides.
+IWC_SLICE_EQUIV := build/equiv
+iwc_slice-equiv iwc_slice-equiv-bad: EQUIV_TOP := iwc_slice
+iwc_slice-equiv iwc_slice-equiv-bad: EQUIV_SOURCES = $(IWC_SLICE_RTL) $(sort $(wildcard models/*.v))
+iwc_slice-equiv iwc_slice-equiv-bad: EQUIV_BOXES := $(MACROS)
+iwc_slice-equiv iwc_slice-equiv-bad: EQUIV_LIBS = $(SS_LIB_FILES)
+iwc_slice-equiv iwc_slice-equiv-bad: EQUIV_CLOCKS := clk_core
+iwc_slice-equiv iwc_slice-equiv-bad: EQUIV_HELD := scan_en=0
+iwc_slice-equiv iwc_slice-equiv-bad: EQUIV_REMOVED := scan_out
+
+iwc_slice-equiv: $(IWC_SLICE)/4_place_noscan.v
+	$(call equiv_check,$(IWC_SLICE_EQUIV)/iwc_slice,$<)
+
+# The check must find a difference in a slice whose prediction enable flop
+# has its data and scan inputs swapped.
+IWC_SLICE_EQUIV_CASE := $(IWC_SLICE_EQUIV)/iwc_slice-bad/case
+iwc_slice-equiv-bad: $(IWC_SLICE)/4_place.odb tests/cases/iwc_slice_equiv_stitch.tcl flow/iwc_slice/netlist.tcl
+	rm -rf $(IWC_SLICE_EQUIV_CASE) && mkdir -p $(IWC_SLICE_EQUIV_CASE)
+	INPUT_DB=$< CASE_DB=$(IWC_SLICE_EQUIV_CASE)/4_place.odb \
+	    $(PNR) tests/cases/iwc_slice_equiv_stitch.tcl > $(IWC_SLICE_EQUIV_CASE)/edit.log 2>&1 \
+	    || { tail -20 $(IWC_SLICE_EQUIV_CASE)/edit.log; exit 1; }
+	grep "^case:" $(IWC_SLICE_EQUIV_CASE)/edit.log
+	INPUT_DB=$(IWC_SLICE_EQUIV_CASE)/4_place.odb RESULTS_DIR=$(IWC_SLICE_EQUIV_CASE) \
+	    $(PNR) flow/iwc_slice/netlist.tcl > $(IWC_SLICE_EQUIV_CASE)/netlist.log 2>&1 \
+	    || { tail -20 $(IWC_SLICE_EQUIV_CASE)/netlist.log; exit 1; }
+	$(call equiv_check_differs,$(IWC_SLICE_EQUIV)/iwc_slice-bad/run,$(IWC_SLICE_EQUIV_CASE)/4_place_noscan.v)
+
 # PICTURE
 iwc_slice-image: $(IWC_SLICE)/4_place.def
 	mkdir -p doc/figures
@@ -91,3 +138,20 @@ iwc_slice-image: $(IWC_SLICE)/4_place.def
 
 iwc_slice-clean:
 	rm -rf $(IWC_SLICE)/[0-9]_* $(IWC_SLICE)/reports $(IWC_SLICE)/logs $(IWC_SLICE)/cases
+
+# ABSTRACT
+# The LEF and one timing view a corner, each corner in a session of its own.
+# They are written from the placed slice with ideal clocks and stand in for
+# the routed slice's views until that exists.
+IWC_SLICE_ABSTRACT := $(IWC_SLICE)/abstract
+.PHONY: iwc_slice-abstract
+iwc_slice-abstract: $(IWC_SLICE_ABSTRACT)/iwc_slice.lef
+$(IWC_SLICE_STAMPS)/abstract.md5: flow/iwc_slice/abstract.tcl $(IWC_SLICE_SDC) $(IWC_SLICE_BUDGET) FORCE
+	@$(content_stamp)
+$(IWC_SLICE_ABSTRACT)/iwc_slice.lef $(IWC_SLICE_ABSTRACT)/iwc_slice_ss.lib $(IWC_SLICE_ABSTRACT)/iwc_slice_tt.lib \
+        $(IWC_SLICE_ABSTRACT)/iwc_slice_ff.lib &: $(IWC_SLICE)/4_place.odb $(IWC_SLICE_STAMPS)/abstract.md5
+	mkdir -p $(IWC_SLICE_ABSTRACT)
+	for corner in ss tt ff; do \
+	    $(call iwc_slice_stage,abstract,INPUT_DB=$< CORNER=$$corner ABSTRACT_DIR=$(IWC_SLICE_ABSTRACT)) \
+	        && mv $(IWC_SLICE)/logs/abstract.log $(IWC_SLICE)/logs/abstract_$$corner.log || exit 1; \
+	done
