@@ -14,10 +14,6 @@ set_case_analysis 0 [get_ports scan_en]
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM views are typical only, so their delays carry twice the margin.
-set sram_cells [get_lib_cells {*/fakeram_32x46 */fakeram_256x128 */fakeregfile_128x64}]
-set_timing_derate -early -cell_delay 0.90 $sram_cells
-set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # PORTS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -565,8 +565,11 @@ Power
 
 M8 and M9 carry the top grid, with via stacks down to the M6 straps of the
 slices. The grid is fed at points on M9 that stand for the bump field above the
-partition, on a 150 um pitch for each net, with VDD and VSS offset by half a
-pitch. That pitch is our assumption until chip integration gives a bump map.
+partition: bumps on a 40 um array, VDD and VSS alternating along each row and
+offset by one bump from row to row, so each net has a bump every 80 um along a
+row, with three feed points on the M9 strap under each bump. That array is our
+assumption until chip integration gives a bump map; the points are written by
+the power grid stage and read by the sign-off configuration.
 
 The static drop limit of 2.5% per rail is split between the levels, since
 their drops add. The slice gets 1.0% (6.3 mV at 0.63 V) and the top 1.5%

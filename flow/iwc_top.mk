@@ -59,7 +59,7 @@ iwc_top_stage = mkdir -p $(IWC_TOP)/reports $(IWC_TOP)/logs && \
     || { tail -30 $(IWC_TOP)/logs/$(1).log; exit 1; }
 
 .PHONY: iwc_top-floorplan iwc_top-pdn iwc_top-pins iwc_top-place iwc_top-groute
-.PHONY: iwc_top-check iwc_top-check-bad iwc_top-image iwc_top-clean
+.PHONY: iwc_top-check iwc_top-check-bad iwc_top-sources iwc_top-sources-check iwc_top-image iwc_top-clean
 
 # FLOORPLAN
 iwc_top-floorplan: $(IWC_TOP)/1_floorplan.odb
@@ -86,6 +86,18 @@ $(IWC_TOP)/4_place.odb $(IWC_TOP)/4_place.def &: $(IWC_TOP)/3_pins.odb flow/iwc_
 iwc_top-groute: $(IWC_TOP)/5_groute.odb
 $(IWC_TOP)/5_groute.odb $(IWC_TOP)/5_groute.def &: $(IWC_TOP)/4_place.odb flow/iwc_top/groute.tcl $(IWC_TOP_FLOW)
 	$(call iwc_top_stage,groute,INPUT_DB=$<)
+
+# POWER SOURCES
+# The grid's bump feed points, as a part that the sign-off configuration
+# includes. The copy is kept with the flow, so that the configuration reads
+# without a build, and is refreshed whenever the grid or the die changes.
+IWC_TOP_SOURCES := flow/iwc_top/power_sources.toml
+iwc_top-sources: $(IWC_TOP)/2_pdn.odb
+	cp $(IWC_TOP)/reports/power_sources.toml $(IWC_TOP_SOURCES)
+
+iwc_top-sources-check: $(IWC_TOP)/2_pdn.odb
+	cmp $(IWC_TOP)/reports/power_sources.toml $(IWC_TOP_SOURCES) \
+	    || { echo "$(IWC_TOP_SOURCES) differs from the grid's feed points"; exit 1; }
 
 # FLOORPLAN CHECK
 iwc_top-check: $(IWC_TOP)/4_place.def

@@ -1,4 +1,4 @@
-include = "signoff/iwc_top.limits.toml"
+include = ["signoff/iwc_top.limits.toml", "flow/iwc_top/power_sources.toml"]
 design = "designs/iwc_top.json"
 patience = 3
 

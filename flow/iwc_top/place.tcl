@@ -36,9 +36,6 @@ odb::dbBlockage_destroy $foot
 # repair options that buffer such ports.
 set reports $::env(REPORTS_DIR)
 estimate_parasitics -placement
-puts "place: before repair"
-report_worst_slack -max -digits 1
-report_tns -digits 1
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 
 # DETAILED PLACEMENT
@@ -59,11 +56,15 @@ estimate_parasitics -placement
 report_checks -corner ss -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > $reports/place_setup.rpt
 report_checks -corner ss -path_delay max -group_path_count 200 -format end > $reports/place_setup_ends.rpt
-report_failing_paths -format tsv -file $reports/place_failing.tsv
+report_checks -corner ff -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/place_hold.rpt
+# Paths within 200 ps of failing, each with its time split into logic,
+# buffers and wire.
+report_failing_paths -format tsv -slack_max 200 -file $reports/place_nearest.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 report_design_area
 puts "place: after timing repair"
 report_worst_slack -max -digits 1
 report_tns -digits 1
+report_worst_slack -min -digits 1
 
 save_stage 4_place
