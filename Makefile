@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/iwc_slice.mk
 include flow/iwc_top.mk
+include tests/tests.mk
 
 LEVELS := iwc_slice iwc_top
 SIGNOFF := signoff
@@ -35,7 +36,7 @@ early: iwc_slice-place iwc_top-synth
 
 # PROTOCOL MODELS
 model:
-	$(MAKE) -C model
+	sh model/run.sh
 
 # CONTINUOUS INTEGRATION
-ci: function iwc_slice-place iwc_slice-check iwc_slice-check-bad early
+ci: function iwc_slice-place iwc_slice-check iwc_slice-check-bad iwc_slice-equiv iwc_slice-equiv-bad early latency latency-bad xcheck xcheck-bad

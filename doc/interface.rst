@@ -178,10 +178,10 @@ With every outbound port ready and no line rewritten while in flight:
   evenly between the ports, and one line per cycle when every drain goes to one
   port;
 * one slice takes half a line per cycle;
-* a stalled outbound port stops only the slices whose drain buffers fill with
-  lines for it; memory drains go on while the LLC port is stalled, and each
-  slice goes on taking writes until its drain buffer or its table of lines in
-  flight holds only LLC lines.
+* memory drains go on while the LLC port is stalled. A slice stops taking
+  writes once its drain buffer or its table of lines in flight holds only
+  lines for the stalled port, and a channel whose oldest line is for a stopped
+  slice then waits, with every line behind it.
 
 The workload figure ``lines_per_kcycle`` is the number of lines accepted at both
 inbound ports over a window of at least 4,000 cycles of steady state,
