@@ -1,5 +1,5 @@
-Protocol models
-===============
+Ronaldsay-IWC protocol models
+=============================
 
 Keeping the order of writes to one line is a main job of the block, so we
 model-check the protocols that keep it in Murphi. There are three small models.
@@ -44,7 +44,7 @@ Message model
 Two channels each have a two-entry port stage. A channel head leaves for the
 station when its slice has a station credit and no entry of the other channel
 holds an older write to the same line. Slice A has a station buffer, an input
-queue returning ``ib_credit``, the issue rule with its drain buffer entry and
+queue returning ``ib_credit``, the dispatch rule with its drain buffer entry and
 staging entry, and a decision that hits, fills or picks a victim. The victim
 goes through ``ob_req``, the scheduler's grant against output queue credits,
 the port's output queue and ``ob_accept``. Slice B has a one-line station and
@@ -98,7 +98,7 @@ Properties:
 * A write never enters the pipeline while an older victim of its line is in flight.
 * Beat 0 never leaves before the victim data is in the drain buffer, and the
   data write never comes before beat 1.
-* The drain buffer reservation is held exactly by the line between issue and
+* The drain buffer reservation is held exactly by the line between dispatch and
   decision (no leak).
 * No staging or drain buffer overrun, and drains of one line are accepted in
   order.
@@ -112,7 +112,7 @@ credits. The drain buffer has 2 lines against 6 and staging has 2 victim
 entries against 12.
 
 A drain buffer of one line hides the victim window, because no line can then
-issue while a victim sits in the buffer. The model therefore runs with two.
+dispatch while a victim sits in the buffer. The model therefore runs with two.
 
 Register crossing model
 -----------------------
@@ -155,11 +155,11 @@ message_hold_any_age           hold on any same-line entry, not only older ones 
                                                                                  each other)
 message_release_at_send        victim leaves staging when its beat 1 leaves      older data accepted after newer (LLC drain
                                                                                  accepted after the memory drain)
-message_no_reserve             issue without a drain buffer entry                victim finds the drain buffer full
+message_no_reserve             dispatch without a drain buffer entry                victim finds the drain buffer full
 pipeline_victim_at_capture     victim enters staging at n+3                      newer write passes an older victim of its line
 pipeline_write_first           new data written at n+2, victim read at n+3       victim read misses the newest data
 pipeline_hit_keeps_entry       a hit keeps its drain buffer reservation          reservation leak
-pipeline_no_victim_check       issue without a free staging victim entry         victim finds staging full
+pipeline_no_victim_check       dispatch without a free staging victim entry         victim finds staging full
 reg_crossing_toggle            toggle handshake                                  access replayed after a register reset
 reg_crossing_reset_pin         synchronized reset pin instead of ``core_busy``   handshake hangs after a core reset shorter
                                                                                  than a ``clk_reg`` cycle
@@ -210,9 +210,9 @@ effect is lost with the rest of the core's state." Bench test: a write to
 acknowledge. Either ``reg_err`` value is accepted, and ``CONTROL`` reads its
 reset value after the sweep.
 
-Issue rule. The staging entry that issue needs is a victim entry. At most one
-line is between issue and decision, so a free victim entry and a free drain
-buffer entry at issue are enough, and no second reservation is needed. With
+Dispatch rule. The staging entry that dispatch needs is a victim entry. At most one
+line is between dispatch and decision, so a free victim entry and a free drain
+buffer entry at dispatch are enough, and no second reservation is needed. With
 the check left out, a slice whose victims wait for acceptance overruns staging.
 Bench test: one slice, every write a miss, ``llc_ready`` low for 2,000 cycles
 while memory drains flow, with every line drained once.

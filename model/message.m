@@ -247,7 +247,7 @@ end;
 
 -- SLICE
 
-rule "issue"
+rule "dispatch"
   iq_count > 0 & !pipe_full & !held(iq[0].line)
   & victim_count < STAGE_VICTIMS
   & (!DRAIN_RESERVE | in_buffer() < DRAIN_LINES)

@@ -13,7 +13,7 @@ const
   VICTIM_AT_DECISION : true;   -- victim enters staging at the decision, not at capture
   READ_BEFORE_WRITE  : true;   -- victim read at n+2, new data at n+3
   HIT_RELEASES       : true;   -- hit or invalid fill gives its drain entry back
-  VICTIM_ENTRY_CHECK : true;   -- issue waits for a free staging victim entry
+  VICTIM_ENTRY_CHECK : true;   -- dispatch waits for a free staging victim entry
 
 -- TYPES
 
@@ -45,7 +45,7 @@ type
   Victim : record
     line    : Line;
     port    : Port;
-    visible : boolean;   -- seen by the issue compare
+    visible : boolean;   -- seen by the dispatch compare
     filled  : boolean;   -- data in the drain buffer
     version : Version;
     in_buffer : boolean;
@@ -67,7 +67,7 @@ var
 
   iq           : array [0..IQ_LINES - 1] of Entry;
   iq_count     : 0..IQ_LINES;
-  iq_issued    : 0..IQ_LINES;
+  iq_dispatched    : 0..IQ_LINES;
 
   s0, s1, s2   : Stage;   -- after tag read, after decision, after victim read
 
@@ -190,7 +190,7 @@ rule "clk_core edge"
   & (s0.valid & hit_way(s0.line) = WAYS & free_way() < WAYS -> way = free_way())
 ==>
 var
-  issue      : boolean;
+  dispatch      : boolean;
   head       : Entry;
   index      : 0..STAGE_VICTIMS;
   port       : Port;
@@ -209,13 +209,13 @@ begin
   new_req[LLC] := 0;
   new_req[MEM] := 0;
 
-  -- issue compare, in the cycle before the edge
-  issue := iq_issued < iq_count & !s0.valid
+  -- dispatch compare, in the cycle before the edge
+  dispatch := iq_dispatched < iq_count & !s0.valid
          & reserved + drain_count() < DRAIN_LINES
          & (!VICTIM_ENTRY_CHECK | victim_count < STAGE_VICTIMS);
-  if iq_issued < iq_count then
-    head := iq[iq_issued];
-    issue := issue & !busy_line(head.line);
+  if iq_dispatched < iq_count then
+    head := iq[iq_dispatched];
+    dispatch := dispatch & !busy_line(head.line);
   endif;
 
   -- acceptances
@@ -294,7 +294,7 @@ begin
     endfor;
     iq_count := iq_count - 1;
     undefine iq[iq_count];
-    iq_issued := iq_issued - 1;
+    iq_dispatched := iq_dispatched - 1;
     credit_pulse := true;
   else
     credit_pulse := false;
@@ -329,13 +329,13 @@ begin
     undefine s1.victim; undefine s1.victim_line; undefine s1.victim_data;
   endif;
 
-  -- issue and tag read (n)
-  if issue then
+  -- dispatch and tag read (n)
+  if dispatch then
     assert no_victim_of(head.line) "newer write passes an older victim of its line";
     s0.valid := true;
     s0.line := head.line;
     s0.version := head.version;
-    iq_issued := iq_issued + 1;
+    iq_dispatched := iq_dispatched + 1;
     reserved := reserved + 1;
   else
     s0.valid := false;
@@ -388,7 +388,7 @@ begin
   beat1_owed := false;
   undefine iq;
   iq_count := 0;
-  iq_issued := 0;
+  iq_dispatched := 0;
   undefine s0; s0.valid := false;
   undefine s1; s1.valid := false;
   undefine s2; s2.valid := false;
