@@ -64,9 +64,14 @@ module iwc_slice_counter (
     end
   end
 
-  always @(posedge clk_core) begin
-    if (record_valid)
-      queue_record[queue_write*12 +: 12] <= {record_used, record_sig};
+  // One enable per record. A write at a variable offset becomes a shift by a negative amount once Yosys has
+  // elaborated it, and Verilator misreads that shift.
+  always @(posedge clk_core) begin : queue_fill
+    integer r;
+
+    for (r = 0; r < RECORDS; r = r + 1)
+      if (record_valid && queue_write == r[1:0])
+        queue_record[r*12 +: 12] <= {record_used, record_sig};
   end
 
   // READ PORT

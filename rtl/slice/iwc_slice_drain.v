@@ -166,9 +166,14 @@ module iwc_slice_drain (
         end
       end
 
-      always @(posedge clk_core) begin
-        if (push[p])
-          order[write_pointer*7 +: 7] <= {decision_drain, decision_slot};
+      // Each place has its own enable. A write at a variable offset becomes a shift by a negative amount once
+      // Yosys has elaborated it, and Verilator misreads that shift, so the mutant runs would test another design.
+      always @(posedge clk_core) begin : order_write
+        integer k;
+
+        for (k = 0; k < ORDER; k = k + 1)
+          if (push[p] && write_pointer == k[3:0])
+            order[k*7 +: 7] <= {decision_drain, decision_slot};
       end
 
       reg [6:0] send_entry;
