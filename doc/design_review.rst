@@ -31,7 +31,8 @@ in the choice of victim, or costs area, timing or a flow run.
        one port at a time, from per-slice, per-port counts of request pulses.
      - ``test=workload`` and ``test=stalls``, with assertions that no slice is
        granted twice within two cycles and no lane has two drivers.
-       ``test=one_slice`` at 500 lines per 1,000 cycles. Not run yet.
+       ``test=one_slice`` at 500 lines per 1,000 cycles. All pass on the RTL
+       (501 lines per 1,000 cycles in ``test=one_slice``).
    * - R2
      - Four beat lanes tie a lane slot to the beat port of a slice, so a second
        line for a busy slice loses its slot, and the design reaches about 1.4
@@ -43,7 +44,7 @@ in the choice of victim, or costs area, timing or a flow run.
        S2).
      - ``test=workload`` prints 2,000 lines per 1,000 cycles with no credit
        stall in steady state. ``test=one_slice`` reaches 500. ``test=random``
-       prints its own figure. Not run yet.
+       prints its own figure. All pass on the RTL: 2,001, 501 and 1,413.
    * - R3
      - Channel 1 takes X and waits for a credit, and channel 0 takes a newer X'
        one cycle later. With channel 0 always first, X' reaches the slice
@@ -51,9 +52,8 @@ in the choice of victim, or costs area, timing or a flow run.
      - high
      - Heads are ordered by handshake cycle with an age bit, channel 0 goes
        first only within one cycle, and the station buffer keeps arrival order.
-     - ``test=ordering`` (both directed cases), ``test=random`` with credits
-       withheld against the reference model, and the message model. Not run
-       yet.
+     - ``test=order`` (both directed cases), ``test=random`` with credits
+       withheld against the reference model, and the message model. All pass.
    * - R4
      - B misses and evicts A, overwriting the tag of A at the decision. A newer
        A' compared in the next cycle matches nothing, since A has not reached
@@ -64,10 +64,10 @@ in the choice of victim, or costs area, timing or a flow run.
      - Staging covers the victim from the decision edge until its port
        accepts it. A line is dispatched only with a drain buffer entry
        reserved.
-     - ``test=ordering`` with ``llc_ready`` low for 200 cycles.
+     - ``test=order`` with ``llc_ready`` low for 200 cycles.
        ``test=stalls`` with one slice at half a line per cycle and the LLC
        stalled for 2,000 cycles, each line drained once. The pipeline model.
-       Not run yet.
+       All pass; the model catches a victim that enters staging late.
    * - R5
      - With a toggle handshake, a register reset alone after an odd number of
        accesses makes the core serve the last access (a flush) again. A core
@@ -80,7 +80,8 @@ in the choice of victim, or costs area, timing or a flow run.
      - ``test=resets`` and ``test=registers``, with each reset alone in
        mid-traffic at odd and even access counts, an access in the first cycle
        after each reset, and served accesses counted against acknowledged
-       ones. The register handshake model. Not run yet.
+       ones. The register handshake model. All pass; the model catches a
+       toggle handshake.
    * - R6
      - About 2,500 vertical wires pass the foot of an 80 um spine, which has
        2,916 M5 and M7 tracks and about 2,190 usable ones, so the spine is 116%
@@ -89,9 +90,10 @@ in the choice of victim, or costs area, timing or a flow run.
      - high
      - Spine sized from its wire count at 75% of the tracks, about 120 um,
        with the die about 350 um wide.
-     - runs/ record of the first top placement and global route, with no
-       overflow and at most 75% of the M5 and M7 tracks used in the spine. Not
-       run yet.
+     - runs/ records 005 to 007. Run 005 overflowed 49 tracks at the spine
+       foot because synthesis rebuilt the outbound lanes across the station
+       borders. With the borders kept, run 007 routes with no overflow and at
+       most 33.4% of the M5 and M7 tracks.
    * - R7
      - After init, A fills way 0 and is rewritten to RRPV 0. B fills invalid
        way 1, and aging by 3 minus the largest value sends A to 3, so A is the
@@ -99,9 +101,9 @@ in the choice of victim, or costs area, timing or a flow run.
      - medium
      - A miss fills the lowest invalid way and ages nothing. Aging runs only
        when all ways are valid and none is at 3.
-     - ``test=replacement`` with the victim way checked on every miss against
+     - ``test=replace`` with the victim way checked on every miss against
        the reference model, this sequence among its cases. ``test=random`` on
-       a small footprint. Not run yet.
+       a small footprint. Both pass.
    * - R8
      - Starting from all ones, as gate simulation can, a station credit bit
        behind a closed clock gate keeps its 1 through reset. Steering then
@@ -111,8 +113,10 @@ in the choice of victim, or costs area, timing or a flow run.
      - Control state is on ungated flip-flops with reset, and only data fields
        are gated.
      - Four-state simulation after reset with every flip-flop and macro
-       unknown. ``test=resets`` on the netlist from all-ones and random start
-       states. Queue overrun assertions in ``test=workload``. Not run yet.
+       unknown (``make xcheck``, passes, and fails on a credit count without
+       reset). ``test=resets`` on the netlist from all-ones and random start
+       states, which needs the sign-off gate simulation and has not run yet.
+       Queue overrun assertions in ``test=workload``, which pass.
    * - R9
      - The top holds about 20,000 flip-flops in port stages, station buffers,
        gearboxes and output queues, against an estimate of 17,000 cells. With
@@ -121,8 +125,9 @@ in the choice of victim, or costs area, timing or a flow run.
      - The specification states the expected size and derives it by unit. The
        first synthesis counts it, the planned size is corrected from that
        count, and nothing is padded or cut.
-     - runs/ record of the first synthesis, with flip-flop and cell counts per
-       unit. Not run yet.
+     - runs/ records 001 and 002: the slice holds 16,874 cells and the top
+       88,113 cells with 33,612 flip-flops, far above both estimates. The
+       size check of the top fails and stays open.
    * - R10
      - At (3,500 + 6,444) / 18,800 the slice is at 53% only before hold
        buffers, tree and repair add 8 to 24% of cell area, so it routes at 54
@@ -132,8 +137,9 @@ in the choice of victim, or costs area, timing or a flow run.
      - medium
      - Core of about 20,000 um2 (112 x 179 um) with the height at 172 um or
        more, pins on M4, and the outer column nets crossing on M6.
-     - CI floorplan check. runs/ record of the first slice placement, with
-       utilization measured on the routed slice. Not run yet.
+     - CI floorplan check. runs/ records 003 and 004: the 112 x 179 um outline
+       read 53.1% at placement, so the outline became 114.97 x 182.79 um
+       (50.7% placed). Utilization of the routed slice is not measured yet.
    * - S1
      - The head of channel 1 waits for a credit of slice 5, and its second
        entry holds a write to X. The head of channel 0 is a newer write to X,
@@ -143,7 +149,7 @@ in the choice of victim, or costs area, timing or a flow run.
      - A head leaves only while neither entry of the other port stage holds an
        older write to the same line, compared on ``a[39:0]`` with an age order
        over all four entries.
-     - ``test=ordering`` directed case, and the message model. Not run yet.
+     - ``test=order`` directed case, and the message model. Both pass.
    * - S2
      - With one pool of six credits per slice kept at steering, the station has
        no count of the room in the input queue. When the slice holds its queue
@@ -154,7 +160,7 @@ in the choice of victim, or costs area, timing or a flow run.
        each station counts the 4 input queue credits that ``ib_credit``
        returns, and feedback has 4 credits per slice.
      - Queue overrun assertions in ``test=stalls`` and ``test=workload``.
-       ``test=one_slice`` at 500 lines per 1,000 cycles. Not run yet.
+       ``test=one_slice`` at 500 lines per 1,000 cycles. All pass.
    * - S3
      - A core reset of three core cycles falls between two ``clk_reg`` edges,
        so the reset pin synchronized into ``clk_reg`` never shows. The core,
@@ -166,7 +172,7 @@ in the choice of victim, or costs area, timing or a flow run.
        done, is synchronized into ``clk_reg`` in place of the reset. Pending
        and new accesses to core registers end with ``reg_err`` while it is set.
      - ``test=resets`` with a short core reset during an access and an access
-       during the init sweep. The register handshake model. Not run yet.
+       during the init sweep. The register handshake model. Both pass.
    * - S4
      - The flush sweep starts while lines accepted before the flush are still
        in the port stages, lanes, station buffers or input queues. They are
@@ -179,8 +185,7 @@ in the choice of victim, or costs area, timing or a flow run.
        ``st_flush_done`` pulses, each of which follows the acceptance of every
        line that its slice drained.
      - ``test=registers`` with a flush written while lines are in flight and
-       ``llc_ready`` held low, checked against the reference model. Not run
-       yet.
+       ``llc_ready`` held low, checked against the reference model. Passes.
    * - S5
      - With 4 drain buffer lines and the request sent from the drain buffer,
        the loop from reservation to the second beat leaving is about 12
@@ -191,4 +196,4 @@ in the choice of victim, or costs area, timing or a flow run.
      - The request goes out at the decision, and the drain buffer holds 6
        lines, within the 2 to 6 that the requirements accept.
      - ``test=one_slice`` at 500 lines per 1,000 cycles, and ``test=stalls``.
-       Not run yet.
+       Both pass (501).
