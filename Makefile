@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/iwc_slice.mk
 include flow/iwc_top.mk
 include tests/tests.mk
+include tests/checks.mk
 
 LEVELS := iwc_slice iwc_top
 SIGNOFF := signoff
@@ -30,13 +31,16 @@ function:
 	done
 
 # EARLY CONSTRAINT CHECKS
-early: iwc_slice-place iwc_top-synth
+# The top is judged on its synthesized netlist with the placed slice's views,
+# so paths into the slices are timed too.
+early: iwc_slice-place iwc_slice-abstract iwc_top-synth
 	$(SIGNOFF) run signoff/iwc_slice.toml --early $(IWC_SLICE)/4_place.def --out $(SIGNOFF_OUT)/iwc_slice-early
-	$(SIGNOFF) run signoff/iwc_top.toml --early $(IWC_TOP_SYNTH)/iwc_top.v --out $(SIGNOFF_OUT)/iwc_top-early
+	$(SIGNOFF) run signoff/iwc_top.toml --early $(IWC_TOP_SYNTH)/iwc_top.v --out $(SIGNOFF_OUT)/iwc_top-early \
+	    -D views=$(IWC_SLICE)/abstract -D slow=ss -D typical=tt -D fast=ff
 
 # PROTOCOL MODELS
 model:
 	sh model/run.sh
 
 # CONTINUOUS INTEGRATION
-ci: function iwc_slice-place iwc_slice-check iwc_slice-check-bad iwc_slice-equiv iwc_slice-equiv-bad early latency latency-bad xcheck xcheck-bad
+ci: function iwc_slice-place iwc_slice-check iwc_slice-check-bad iwc_slice-equiv iwc_slice-equiv-bad early latency latency-bad xcheck xcheck-bad scan-sim-slice scan-sim-slice-bad

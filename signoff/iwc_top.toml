@@ -2,6 +2,14 @@ include = ["signoff/iwc_top.limits.toml", "flow/iwc_top/power_sources.toml"]
 design = "designs/iwc_top.json"
 patience = 3
 
+# The slice's views: its final ones, or for an early check the abstract of
+# the placed slice (-D views=build/iwc_slice/abstract -D slow=ss -D typical=tt -D fast=ff).
+[vars]
+views = "build/iwc_slice/final"
+slow = "SS"
+typical = "TT"
+fast = "FF"
+
 [files]
 synth = "build/iwc_top_synth/iwc_top.v"
 def = "build/iwc_top/final/iwc_top.def"
@@ -37,9 +45,9 @@ load_ff = 4
 
 [[macro]]
 name = "iwc_slice"
-lef = "build/iwc_slice/final/iwc_slice.lef"
+lef = "$views/iwc_slice.lef"
 gds = "build/iwc_slice/final/iwc_slice.gds"
-lib = { slow = "build/iwc_slice/final/iwc_slice_SS.lib", typical = "build/iwc_slice/final/iwc_slice_TT.lib", fast = "build/iwc_slice/final/iwc_slice_FF.lib" }
+lib = { slow = "$views/iwc_slice_$slow.lib", typical = "$views/iwc_slice_$typical.lib", fast = "$views/iwc_slice_$fast.lib" }
 
 [[macro]]
 name = "fakeram_32x46"
