@@ -12,6 +12,7 @@ include tests/checks.mk
 LEVELS := iwc_slice iwc_top
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS ?= 8
 
 .PHONY: help ci function early model signoff
 
@@ -26,7 +27,7 @@ help:
 # Each level runs the same bench; the slice is tested where it stands.
 function:
 	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants \
+	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
 	        --out $(SIGNOFF_OUT)/$$level-function || exit 1; \
 	done
 
