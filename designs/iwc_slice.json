@@ -36,7 +36,8 @@
       "+test=order",
       "+test=resets",
       "+test=registers",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=flush"
     ]
   },
   "spec": "doc/plan.rst",

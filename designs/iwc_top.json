@@ -40,7 +40,8 @@
       "+test=order",
       "+test=resets",
       "+test=registers",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=flush"
     ]
   },
   "spec": "doc/plan.rst",

@@ -184,6 +184,7 @@ module iwc_tb;
   bit     core_sweeping = 1'b1;
   bit     core_reset_acted = 1'b0;  // outputs mean nothing before the first reset
   longint ready_rise_cycle [2] = '{-1, -1};
+  longint last_ready_cycle [2] = '{-1, -1};
   longint first_accept_cycle [2] = '{-1, -1};
   bit     flush_window = 1'b0;  // FLUSH write between request and acknowledge
   longint flush_ack_cycle = -1;
@@ -252,6 +253,7 @@ module iwc_tb;
         lines_in++;
       end
       if (in_ready[k] && ready_rise_cycle[k] < 0) ready_rise_cycle[k] = cycle;
+      if (in_ready[k]) last_ready_cycle[k] = cycle;
     end
 
     // feedback
@@ -388,6 +390,7 @@ module iwc_tb;
   bit        agent_err = 1'b0;
   bit        agent_aborted = 1'b0;  // the register reset cut the access short
   longint    agent_request_cycle = 0;
+  int        agent_request_order = 0;   // inbound handshakes counted when reg_req rose
   longint    agent_ack_cycle = 0;
 
   initial forever begin
@@ -404,6 +407,7 @@ module iwc_tb;
     reg_req = 1'b1;
     reg_requested++;
     agent_request_cycle = cycle;
+    agent_request_order = model.next_order;
     if (agent_write && agent_addr == REG_FLUSH && agent_wdata[0]) begin
       model.flush_start();
       flush_window = 1'b1;
@@ -630,6 +634,10 @@ module iwc_tb;
     if (busy && first_accept_after_flush >= 0 && first_accept_after_flush < request_cycle)
       fail($sformatf("%s: inbound line taken at cycle %0d while the flush was busy", when,
                      first_accept_after_flush));
+
+    // The readys are 0 for the whole flush, so a line taken before a read that shows busy
+    // was taken before the flush lowered them and must be drained by it.
+    if (busy && agent_request_order > flush_order_limit) flush_order_limit = agent_request_order;
   endtask
 
   task automatic flush_wait(string when, int poll_limit = 400);
@@ -794,6 +802,35 @@ module iwc_tb;
     core_cycles(2000);
     $display("%s: %0d lines taken and %0d drained during the 2000-cycle llc stall", test_name,
              lines_in - accepted_before, drains_llc - drains_before);
+    wait_idle();
+
+    // every slice at half a line per cycle, with a victim for every line
+    for (int s = 0; s < SLICES; s++) begin
+      int rate;
+      for (int n = 0; n < 800; n++)
+        send(0, line_addr(s, n % 8, 32'h0053_0000 + 32'(s) * 32'h100 + n / 8), SIG_LIVE);
+      slice_rate(lines_in + 200, rate);
+      $display("%s: slice %0d takes %0d lines per 1000 cycles", test_name, s, rate);
+      if (rate < 490)
+        fail($sformatf("slice %0d takes %0d lines per 1000 cycles, below half a line per cycle", s, rate));
+      in_queue[0].delete();
+      wait_idle();
+    end
+  endtask
+
+  task automatic slice_rate(input longint start_after_lines, output int per_kcycle);
+    longint lines_start;
+    int     waited = 0;
+    while (lines_in < start_after_lines) begin
+      @(negedge clk_core);
+      if (++waited == 4000) begin
+        fail($sformatf("only %0d lines accepted before the window", lines_in));
+        finish_run();
+      end
+    end
+    lines_start = lines_in;
+    core_cycles(1000);
+    per_kcycle = int'(lines_in - lines_start);
   endtask
 
   task automatic random_traffic(int count, int lines_per_set, int sets, bit partition, int pattern);
@@ -904,6 +941,7 @@ module iwc_tb;
     bit [10:0] sig_a = 11'h155;
     bit [10:0] sig_b = 11'h2AA;
     bit [10:0] sig_c = 11'h3C3;
+    int        flooded [3] = '{6, 0, 3};
 
     // back-to-back steps of one counter
     train(2, sig_a, 1'b0, 8);
@@ -949,15 +987,17 @@ module iwc_tb;
     probe(7, sig_b, "threshold 8");
 
     // A flood for one slice while writes hold its counter read port
-    for (int n = 0; n < 400; n++)
-      send(0, line_addr(6, n % 32, 32'h00D0_0000 + n), SIG_LIVE);
-    train(6, sig_b, 1'b1, 40);
-    for (int n = 0; n < 8; n++) begin
-      train(6, sig_b, 1'b0, 1);
-      train(n, sig_a, 1'b1, 1);
+    foreach (flooded[k]) begin
+      for (int n = 0; n < 400; n++)
+        send(0, line_addr(flooded[k], n % 32, 32'h00D0_0000 + 32'(k) * 32'h1000 + n), SIG_LIVE);
+      train(flooded[k], sig_b, 1'b1, 40);
+      for (int n = 0; n < 8; n++) begin
+        train(flooded[k], sig_b, 1'b0, 1);
+        train(n, sig_a, 1'b1, 1);
+      end
+      train_settle();
+      probe(flooded[k], sig_b, "after a flood of 48 records");
     end
-    train_settle();
-    probe(6, sig_b, "after a flood of 48 records");
     check_count(REG_FEEDBACK, "FEEDBACK");
   endtask
 
@@ -1287,6 +1327,77 @@ module iwc_tb;
       if (!model.exact[s]) fail($sformatf("slice %0d lost its exact reference state", s));
   endtask
 
+  // FLUSH CASES
+  // One set of the slice is filled and then overflowed with live lines while the llc is
+  // stalled, so that every victim slot of the slice holds an llc drain and the slice stops.
+  task automatic stop_slice(int channel, int slice, int set, bit [31:0] tag_base);
+    longint accepted_before = -1;
+    out_block[PORT_LLC] = 1'b1;
+    for (int n = 0; n < 20; n++) send(channel, line_addr(slice, set, tag_base + n), SIG_LIVE);
+    wait_idle();
+    while (accepted_before != lines_in) begin
+      accepted_before = lines_in;
+      core_cycles(40);
+    end
+  endtask
+
+  // A line offered a given time after the FLUSH request, to find the last cycle in which
+  // the inbound ready is still 1. It goes to the stopped slice, so it cannot reach the cache
+  // before the flush settles.
+  task automatic flush_race(int channel, int slice, int set, int delay, bit [31:0] tag_base,
+                            inout int hits, output bit late);
+    bit busy;
+    int mark = 300 + delay;
+    stop_slice(channel, slice, set, tag_base);
+    in_pause[channel] = 1'b1;
+    send(channel, line_addr(slice, (set + 1) % SETS, tag_base + 32), SIG_LIVE, mark);
+    mark_cycle.delete(mark);
+    fork
+      flush_begin("flush against a stopped slice");
+      begin
+        wait (reg_req);
+        core_cycles(delay);
+        in_pause[channel] = 1'b0;
+      end
+    join
+    flush_poll("flush against a stopped slice", busy);
+    if (!busy) fail("FLUSH.busy fell with the llc stalled and lines to drain");
+    late = !mark_cycle.exists(mark);
+    if (!late && mark_cycle[mark] == last_ready_cycle[channel]) hits++;
+    out_block[PORT_LLC] = 1'b0;
+    flush_wait("flush against a stopped slice");
+    wait_idle();
+    if (model.next_order != flush_order_limit) flush_and_check("flush of the late line");
+  endtask
+
+  task automatic test_flush();
+    int hits [2] = '{0, 0};
+    bit late;
+
+    // A line with tag 0 in every way of an empty set, with the ways below it valid
+    for (int s = 0; s < SLICES; s++)
+      for (int way = 0; way < WAYS; way++) begin
+        for (int n = 0; n < way; n++) send(0, line_addr(s, 4 * way + s % 4, 32'h0000_0A00 + n), SIG_LIVE);
+        send(0, line_addr(s, 4 * way + s % 4, 32'h0), SIG_LIVE2);
+        send(0, line_addr(s, 4 * way + s % 4, 32'h0000_0B00), SIG_LIVE);
+      end
+    wait_idle();
+    flush_and_check("flush of lines with tag 0");
+
+    // A line offered ever later after the FLUSH request, until the flush holds it off
+    for (int channel = 0; channel < 2; channel++) begin
+      late = 1'b0;
+      for (int delay = 0; delay < 40 && !late; delay++)
+        flush_race(channel, (delay + 3 * channel) % SLICES, delay % 30, delay,
+                   32'h00D8_0000 + 32'(delay) * 64 + 32'(channel) * 32'h1000, hits[channel], late);
+    end
+    $display("%s: %0d and %0d lines taken in the last ready cycle before a flush on in0 and in1", test_name,
+             hits[0], hits[1]);
+    for (int channel = 0; channel < 2; channel++)
+      if (hits[channel] == 0)
+        fail($sformatf("no line on in%0d was taken in the last ready cycle before a flush", channel));
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1307,6 +1418,7 @@ module iwc_tb;
       "resets":    test_resets();
       "registers": test_registers();
       "stalls":    test_stalls();
+      "flush":     test_flush();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
