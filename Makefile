@@ -18,7 +18,7 @@ SIGNOFF_JOBS ?= 8
 
 help:
 	@echo "make ci        the checks that CI runs"
-	@echo "make function  testbench, design rules and mutants at both levels"
+	@echo "make function  testbench, design rules, coverage and mutants at both levels"
 	@echo "make early     constraints and taps of both levels before routing"
 	@echo "make model     the protocol models (outside CI)"
 	@echo "make signoff   every level rebuilt to GDS and signed off (outside CI)"
@@ -27,7 +27,7 @@ help:
 # Each level runs the same bench; the slice is tested where it stands.
 function:
 	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	        --out $(SIGNOFF_OUT)/$$level-function || exit 1; \
 	done
 
