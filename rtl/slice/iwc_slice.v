@@ -37,6 +37,17 @@ module iwc_slice (
   output wire         st_flush_done
 );
 
+  // CHECKS ARMED
+  // The assertions wait for a first reset, since a simulation that starts from
+  // random register values means nothing before it. The flag drives only them.
+  /* verilator lint_off PROCASSINIT */
+  reg checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      checks_armed <= 1'b1;
+
   assign scan_out = 2'b00;
 
   // CONFIGURATION REGISTER
@@ -264,7 +275,7 @@ module iwc_slice (
   // CHECKS
 
   always @(posedge clk_core) begin
-    if (rst_core_n) begin
+    if (rst_core_n && checks_armed) begin
       assert (!(cfg_flush && !queue_empty))
         else $error("flush command with lines in the input queue");
     end

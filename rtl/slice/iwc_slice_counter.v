@@ -18,6 +18,17 @@ module iwc_slice_counter (
   output wire        dead
 );
 
+  // CHECKS ARMED
+  // The assertions wait for a first reset, since a simulation that starts from
+  // random register values means nothing before it. The flag drives only them.
+  /* verilator lint_off PROCASSINIT */
+  reg checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      checks_armed <= 1'b1;
+
   localparam RECORDS = 4;
 
   // FEEDBACK INPUT REGISTER
@@ -153,7 +164,7 @@ module iwc_slice_counter (
   // CHECKS
 
   always @(posedge clk_core) begin
-    if (rst_core_n) begin
+    if (rst_core_n && checks_armed) begin
       assert (!(record_valid && queue_count == RECORDS))
         else $error("feedback queue overflow: a record arrived without a credit");
       assert (!(lookup && init_busy))

@@ -14,6 +14,17 @@ module iwc_slice_datapath (
   output wire [511:0] victim_data
 );
 
+  // CHECKS ARMED
+  // The assertions wait for a first reset, since a simulation that starts from
+  // random register values means nothing before it. The flag drives only them.
+  /* verilator lint_off PROCASSINIT */
+  reg checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      checks_armed <= 1'b1;
+
   // WRITE STAGE
 
   reg       write_valid;
@@ -79,7 +90,7 @@ module iwc_slice_datapath (
   // CHECKS
 
   always @(posedge clk_core) begin
-    if (rst_core_n) begin
+    if (rst_core_n && checks_armed) begin
       assert (!(read_victim && write_valid))
         else $error("data arrays: victim read and line write in one cycle");
     end

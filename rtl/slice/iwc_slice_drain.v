@@ -34,6 +34,17 @@ module iwc_slice_drain (
   output wire         empty
 );
 
+  // CHECKS ARMED
+  // The assertions wait for a first reset, since a simulation that starts from
+  // random register values means nothing before it. The flag drives only them.
+  /* verilator lint_off PROCASSINIT */
+  reg checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      checks_armed <= 1'b1;
+
   localparam LINES = 6;
   localparam ORDER = 12;                  // one place for every victim slot of the staging table
 
@@ -194,7 +205,7 @@ module iwc_slice_drain (
       assign accept_head[p*4 +: 4] = accept_entry;
 
       always @(posedge clk_core) begin
-        if (rst_core_n) begin
+        if (rst_core_n && checks_armed) begin
           assert (!(grant[p] && unsent == 4'd0))
             else $error("drain: grant for a port with no line waiting");
           assert (!(accept[p] && unaccepted == 4'd0))
@@ -292,7 +303,7 @@ module iwc_slice_drain (
   // CHECKS
 
   always @(posedge clk_core) begin
-    if (rst_core_n) begin
+    if (rst_core_n && checks_armed) begin
       assert (grant != 2'b11)
         else $error("drain: grant for both ports in one cycle");
       assert (!(send_first && second_beat))

@@ -21,6 +21,17 @@ module iwc_slice_inq (
   output wire         empty
 );
 
+  // CHECKS ARMED
+  // The assertions wait for a first reset, since a simulation that starts from
+  // random register values means nothing before it. The flag drives only them.
+  /* verilator lint_off PROCASSINIT */
+  reg checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      checks_armed <= 1'b1;
+
   localparam LINES = 4;
 
   // INPUT REGISTER
@@ -159,7 +170,7 @@ module iwc_slice_inq (
   // CHECKS
 
   always @(posedge clk_core) begin
-    if (rst_core_n) begin
+    if (rst_core_n && checks_armed) begin
       assert (!(first_beat && entry_valid[write_pointer]))
         else $error("input queue overflow: a line arrived without a credit");
       assert (!(second_beat && !entry_valid[write_pointer]))

@@ -20,6 +20,17 @@ module iwc_slice_seq (
   output reg        st_flush_done
 );
 
+  // CHECKS ARMED
+  // The assertions wait for a first reset, since a simulation that starts from
+  // random register values means nothing before it. The flag drives only them.
+  /* verilator lint_off PROCASSINIT */
+  reg checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      checks_armed <= 1'b1;
+
   // INIT SWEEP
 
   // One counter runs over the 128 counter rows, and its first 32 values also clear the 32 tag sets.
@@ -96,7 +107,7 @@ module iwc_slice_seq (
   // CHECKS
 
   always @(posedge clk_core) begin
-    if (rst_core_n) begin
+    if (rst_core_n && checks_armed) begin
       assert (!(flush_start && (flush_sweep || flush_wait || init_busy)))
         else $error("flush command while the slice is busy");
     end

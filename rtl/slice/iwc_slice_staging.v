@@ -30,6 +30,17 @@ module iwc_slice_staging (
   output wire        empty
 );
 
+  // CHECKS ARMED
+  // The assertions wait for a first reset, since a simulation that starts from
+  // random register values means nothing before it. The flag drives only them.
+  /* verilator lint_off PROCASSINIT */
+  reg checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      checks_armed <= 1'b1;
+
   localparam SLOTS = 12;
 
   function [SLOTS-1:0] lowest_one;
@@ -145,7 +156,7 @@ module iwc_slice_staging (
   // CHECKS
 
   always @(posedge clk_core) begin
-    if (rst_core_n) begin
+    if (rst_core_n && checks_armed) begin
       assert (!(decision_valid && !slot_busy[decision_slot]))
         else $error("staging: decision for a slot that was not reserved");
       assert (!(|(accepted & ~slot_valid)))

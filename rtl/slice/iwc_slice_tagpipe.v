@@ -31,6 +31,17 @@ module iwc_slice_tagpipe (
   output reg  [3:0]   decision_slot
 );
 
+  // CHECKS ARMED
+  // The assertions wait for a first reset, since a simulation that starts from
+  // random register values means nothing before it. The flag drives only them.
+  /* verilator lint_off PROCASSINIT */
+  reg checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      checks_armed <= 1'b1;
+
   localparam WAYS = 8;
   localparam ENTRY = 46;
 
@@ -315,7 +326,7 @@ module iwc_slice_tagpipe (
   // CHECKS
 
   always @(posedge clk_core) begin
-    if (rst_core_n) begin
+    if (rst_core_n && checks_armed) begin
       assert (!(dispatch && (read_valid || init_tag_write)))
         else $error("tag pipeline: dispatch into a busy slot");
       assert (!(read_valid && !read_flush && ((hit & (hit - 8'd1)) != 8'd0)))

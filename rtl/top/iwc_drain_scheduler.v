@@ -15,6 +15,17 @@ module iwc_drain_scheduler #(
   output wire [2:0]  arrive_mem_slice
 );
 
+  // CHECKS ARMED
+  // The assertions wait for a first reset, since a simulation that starts from
+  // random register values means nothing before it. The flag drives only them.
+  /* verilator lint_off PROCASSINIT */
+  reg checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   function [2:0] encode;
     input [7:1] onehot;
     begin
@@ -221,7 +232,7 @@ module iwc_drain_scheduler #(
       end
 
       always @(posedge clk)
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
           assert (!(request[2*s] && !granted_llc[s] && pending_llc[3*s +: 3] == 3'd7));
           assert (!(request[2*s+1] && !granted_mem[s] && pending_mem[3*s +: 3] == 3'd7));
           assert (!(granted_llc[s] && pending_llc[3*s +: 3] == 3'd0));
@@ -292,7 +303,7 @@ module iwc_drain_scheduler #(
 
   // CHECKS
   always @(posedge clk)
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert ((grant_llc & (grant_llc - 8'h01)) == 8'h00);
       assert ((grant_mem & (grant_mem - 8'h01)) == 8'h00);
       assert ((first_llc & (first_llc - 8'h01)) == 8'h00);

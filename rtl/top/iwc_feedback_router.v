@@ -20,6 +20,17 @@ module iwc_feedback_router #(
   output reg         send_used
 );
 
+  // CHECKS ARMED
+  // The assertions wait for a first reset, since a simulation that starts from
+  // random register values means nothing before it. The flag drives only them.
+  /* verilator lint_off PROCASSINIT */
+  reg checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   // PORT STAGE
   wire [2:0]  slice;
   wire        head_valid;
@@ -74,7 +85,7 @@ module iwc_feedback_router #(
       end
 
       always @(posedge clk)
-        if (rst_n)
+        if (rst_n && checks_armed)
           assert (!(credit_landed[s] && credit[3*s +: 3] == FULL));
     end
   endgenerate

@@ -24,6 +24,17 @@ module iwc_inbound_buffer #(
   input  wire         ib_credit
 );
 
+  // CHECKS ARMED
+  // The assertions wait for a first reset, since a simulation that starts from
+  // random register values means nothing before it. The flag drives only them.
+  /* verilator lint_off PROCASSINIT */
+  reg checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   // ARRIVALS
   wire any_hit;
   wire both_hit;
@@ -161,7 +172,7 @@ module iwc_inbound_buffer #(
 
   // CHECKS
   always @(posedge clk)
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert ({1'b0, count} + {2'b00, beat_pending} + {2'b00, lane0_hit} + {2'b00, lane1_hit} <= LINES);
       assert (!(credit_in && iq_count == IQ_FULL));
     end

@@ -20,6 +20,17 @@ module iwc_output_queue #(
   output reg  [7:0]       accept_return  // one-hot slice, to the stations
 );
 
+  // CHECKS ARMED
+  // The assertions wait for a first reset, since a simulation that starts from
+  // random register values means nothing before it. The flag drives only them.
+  /* verilator lint_off PROCASSINIT */
+  reg checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   // The port register is one of the LINES, the rest are held behind it.
   localparam STORE = LINES - 1;
 
@@ -110,7 +121,7 @@ module iwc_output_queue #(
   localparam [3:0] STORE_FULL = STORE;
 
   always @(posedge clk)
-    if (rst_n)
+    if (rst_n && checks_armed)
       assert (!(store_write && !store_read && stored == STORE_FULL));
 
 endmodule

@@ -20,6 +20,17 @@ module iwc_port_stage #(
   input  wire               pop
 );
 
+  // CHECKS ARMED
+  // The assertions wait for a first reset, since a simulation that starts from
+  // random register values means nothing before it. The flag drives only them.
+  /* verilator lint_off PROCASSINIT */
+  reg checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   wire [1:0] slot_load;
   wire [1:0] slot_valid_next;
   wire [2*WIDTH-1:0] slot_payload;
@@ -73,7 +84,7 @@ module iwc_port_stage #(
 
   // CHECKS
   always @(posedge clk)
-    if (rst_n)
+    if (rst_n && checks_armed)
       assert (!pop || head_valid);
 
 endmodule

@@ -37,6 +37,17 @@ module iwc_steering #(
   output reg  [559:0] lane1_line
 );
 
+  // CHECKS ARMED
+  // The assertions wait for a first reset, since a simulation that starts from
+  // random register values means nothing before it. The flag drives only them.
+  /* verilator lint_off PROCASSINIT */
+  reg checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   // AGE ORDER
   // older[2*i+j] is set when channel 0 slot i was accepted no later than
   // channel 1 slot j. Same-cycle handshakes count channel 0 as older.
@@ -147,7 +158,7 @@ module iwc_steering #(
       end
 
       always @(posedge clk)
-        if (rst_n)
+        if (rst_n && checks_armed)
           assert ({1'b0, credit[2*s +: 2]} + {2'b00, credit_landed[s]} - {2'b00, take0[s]} - {2'b00, take1[s]} <= {1'b0, FULL});
     end
   endgenerate

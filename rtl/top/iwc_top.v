@@ -48,6 +48,17 @@ module iwc_top (
   output wire [8:0]   scan_out
 );
 
+  // CHECKS ARMED
+  // The assertions wait for a first reset, since a simulation that starts from
+  // random register values means nothing before it. The flag drives only them.
+  /* verilator lint_off PROCASSINIT */
+  reg checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk_core)
+    if (!core_rst_n)
+      checks_armed <= 1'b1;
+
   // SIZES
   // Station buffer: a station credit is taken at edge 1 (lane register), goes
   // back with beat 0 at edge 2, lands at edge 3 and sends the next line at
@@ -916,7 +927,7 @@ module iwc_top (
   assign expect_mem = {8{arrive_mem}} & (8'h01 << arrive_mem_slice);
 
   always @(posedge clk_core)
-    if (core_rst_n) begin
+    if (core_rst_n && checks_armed) begin
       assert ((drive_llc & (drive_llc - 8'h01)) == 8'h00);
       assert ((drive_mem & (drive_mem - 8'h01)) == 8'h00);
       assert (drive_llc == expect_llc);
