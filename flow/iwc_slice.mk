@@ -155,3 +155,81 @@ $(IWC_SLICE_ABSTRACT)/iwc_slice.lef $(IWC_SLICE_ABSTRACT)/iwc_slice_ss.lib $(IWC
 	    $(call iwc_slice_stage,abstract,INPUT_DB=$< CORNER=$$corner ABSTRACT_DIR=$(IWC_SLICE_ABSTRACT)) \
 	        && mv $(IWC_SLICE)/logs/abstract.log $(IWC_SLICE)/logs/abstract_$$corner.log || exit 1; \
 	done
+
+# CLOCK TREE AND ROUTING SETTINGS
+# The tree is built of LVT buffers on M5 wires. The margins are taken at
+# every repair, SS for setup and FF for hold. Fill covers every row, with
+# fillers of each threshold.
+IWC_SLICE_FINAL := $(IWC_SLICE)/final
+IWC_SLICE_BACKEND_ENV = \
+    CLOCK_PORT=clk_core \
+    CTS_WIRE_LAYER=M5 \
+    CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
+    CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
+    CTS_MAX_SKEW=25 \
+    CTS_MAX_SINK_SLEW=60 \
+    SETUP_MARGIN=20 \
+    HOLD_MARGIN=10 \
+    CLOCK_ROUTING_LAYERS=M5-M6 \
+    ROUTING_ADJUSTMENT=0.25 \
+    FILL_CELLS="$(foreach size,x10 x6 x4 x2 x1,DECAP$(size)_ASAP7_75t_*) FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*" \
+    FINAL_DIR=$(IWC_SLICE_FINAL)
+
+.PHONY: iwc_slice-cts iwc_slice-route iwc_slice-finish iwc_slice-gds iwc_slice-views iwc_slice-final
+.PHONY: iwc_slice-routed-image
+
+# CLOCK TREE
+iwc_slice-cts: $(IWC_SLICE)/5_cts.odb
+$(IWC_SLICE_STAMPS)/cts.md5: flow/iwc_slice/cts.tcl flow/iwc_slice/setup.tcl $(IWC_SLICE_SDC) $(IWC_SLICE_BUDGET) FORCE
+	@$(content_stamp)
+$(IWC_SLICE)/5_cts.odb $(IWC_SLICE)/5_cts.def &: $(IWC_SLICE)/4_place.odb $(IWC_SLICE_STAMPS)/cts.md5
+	$(call iwc_slice_stage,cts,INPUT_DB=$< $(IWC_SLICE_BACKEND_ENV))
+
+# ROUTING
+iwc_slice-route: $(IWC_SLICE)/6_route.odb
+$(IWC_SLICE_STAMPS)/route.md5: flow/iwc_slice/route.tcl flow/iwc_slice/setup.tcl $(IWC_SLICE_SDC) $(IWC_SLICE_BUDGET) FORCE
+	@$(content_stamp)
+$(IWC_SLICE)/6_route.odb $(IWC_SLICE)/6_route.def &: $(IWC_SLICE)/5_cts.odb $(IWC_SLICE_STAMPS)/route.md5
+	$(call iwc_slice_stage,route,INPUT_DB=$< $(IWC_SLICE_BACKEND_ENV))
+
+# FILL, CHECKS AND FINAL FILES
+iwc_slice-finish: $(IWC_SLICE_FINAL)/iwc_slice.def
+$(IWC_SLICE_STAMPS)/finish.md5: flow/iwc_slice/finish.tcl flow/iwc_slice/setup.tcl $(IWC_SLICE_SDC) $(IWC_SLICE_BUDGET) FORCE
+	@$(content_stamp)
+$(IWC_SLICE_FINAL)/iwc_slice.def $(IWC_SLICE_FINAL)/iwc_slice.odb $(IWC_SLICE_FINAL)/iwc_slice.v \
+        $(IWC_SLICE_FINAL)/iwc_slice.spef $(IWC_SLICE_FINAL)/iwc_slice.sdc &: \
+        $(IWC_SLICE)/6_route.odb $(IWC_SLICE_STAMPS)/finish.md5
+	$(call iwc_slice_stage,finish,INPUT_DB=$< $(IWC_SLICE_BACKEND_ENV))
+
+# GDS
+# The SRAMs have no layout and stay empty cells, as black boxes for sign-off.
+iwc_slice-gds: $(IWC_SLICE_FINAL)/iwc_slice.gds
+$(IWC_SLICE_STAMPS)/gds.md5: flow/gds.py FORCE
+	@$(content_stamp)
+$(IWC_SLICE_FINAL)/iwc_slice.gds: $(IWC_SLICE_FINAL)/iwc_slice.def $(IWC_SLICE_STAMPS)/gds.md5
+	klayout -zz -r flow/gds.py -rd design=iwc_slice -rd def_file=$< -rd out=$@ \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	    -rd cells="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	    -rd allow_empty="fake.*" > $(IWC_SLICE)/logs/gds.log 2>&1 || { tail -20 $(IWC_SLICE)/logs/gds.log; exit 1; }
+
+# VIEWS
+# The LEF abstract and one timing view a corner from the routed slice, each
+# corner in a session of its own.
+IWC_SLICE_FINAL_VIEWS := $(IWC_SLICE_FINAL)/iwc_slice.lef $(foreach corner,SS TT FF,$(IWC_SLICE_FINAL)/iwc_slice_$(corner).lib)
+iwc_slice-views: $(IWC_SLICE_FINAL_VIEWS)
+$(IWC_SLICE_STAMPS)/views.md5: flow/iwc_slice/views.tcl $(IWC_SLICE_SDC) $(IWC_SLICE_BUDGET) FORCE
+	@$(content_stamp)
+$(IWC_SLICE_FINAL_VIEWS) &: $(IWC_SLICE_FINAL)/iwc_slice.odb $(IWC_SLICE_FINAL)/iwc_slice.spef $(IWC_SLICE_STAMPS)/views.md5
+	for corner in SS TT FF; do \
+	    $(call iwc_slice_stage,views,INPUT_DB=$< SPEF=$(IWC_SLICE_FINAL)/iwc_slice.spef CORNER=$$corner FINAL_DIR=$(IWC_SLICE_FINAL)) \
+	        && mv $(IWC_SLICE)/logs/views.log $(IWC_SLICE)/logs/views_$$corner.log || exit 1; \
+	done
+
+iwc_slice-final: iwc_slice-finish iwc_slice-gds iwc_slice-views
+
+# ROUTED PICTURE
+iwc_slice-routed-image: $(IWC_SLICE_FINAL)/iwc_slice.def
+	mkdir -p doc/figures
+	DEF_FILE=$< IMAGE=doc/figures/iwc_slice_routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/iwc_slice/image.tcl
