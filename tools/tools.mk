@@ -4,6 +4,7 @@ SYNTH := gatesyn tools/synth.tcl
 # PLACE AND ROUTE
 PNR := laypnr -exit
 export REPAIR_DESIGN_ARGS := -case_ports
+export PNR_SETTINGS := tools/pnr_settings.tcl
 
 # SIMULATION
 SIM := poppy sim
