@@ -6,3 +6,9 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 005,2026-12-20,dffc3bb-dirty,iwc_top,groute,-0.940,-5583.482,,49,,18469,119672,provisional slice views 115 x 183; overflow at the spine foot from outbound lanes rebuilt across station borders; placed WNS -0.880
 006,2026-12-20,dffc3bb-dirty,iwc_top,groute,-0.616,-1598.749,,0,,18016,113520,trial netlist with station borders kept; M5 27.7% and M7 51.9% of spine tracks at the foot; placed WNS -0.789
 007,2026-12-20,b97664a-dirty,iwc_top,groute,0.114,0.000,-0.018,0,,17702,112595,station borders kept; provisional slice views from the slice flow; placed WNS -0.789 after design repair and +0.083 after timing repair; M5 33.0% and M7 33.4% of spine tracks at most
+008,2026-12-20,2b50793-dirty,iwc_slice,route,0.213,0.000,0.0081,0,0,4288,24010,clock tree of 451 LVT buffers; about 4950 hold buffers; flow extraction at SS setup and FF hold; router markers 0 after fill
+009,2026-12-20,2b50793-dirty,iwc_slice,signoff,0.221,0.000,0.0079,,0,4288,24010,whole sign-off FAIL on gatesim only (seed 1 random start; synthesized and final netlists alike); drop 0.45%; first record
+010,2026-12-20,2b50793-dirty,iwc_top,place,0.093,0.000,-0.005,,,20428,115952,scan: 33667 SDFH in 9 chains stitched by location; chains start and end in the south region after the plan's order missed the scan ports' 588 ps by 241 ps; routed slice views; ideal clocks
+011,2026-12-20,a6b8112-dirty,iwc_top,cts,0.022,0.000,0.010,,,21882,129931,tree of 2176 LVT buffers at 602-645 ps and 43 ps skew; slice clock pins on four branches within 3 ps of the stations at SS (pair 3 +24); chains ordered by leaf cut shift hold buffers from 25527 to 106; routed slice views
+012,2026-12-20,a6b8112-dirty,iwc_top,route,0.063,0.000,0.0083,0,0,24282,154799,extracted in the flow over func and shift at SS and FF; port buffers and a 15% slew margin after sign-off's electrical check failed on the first pass; GDS with the slice merged; routed slice views
+010,2026-12-20,7f57774,iwc_slice,signoff,0.221,0.000,0.008,0,0,4288,24010,SIGNOFF PASS; gatesim fixed by arming assertions after reset; power 57.1 mW; drop 0.45%
