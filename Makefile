@@ -8,6 +8,7 @@ include flow/iwc_slice.mk
 include flow/iwc_top.mk
 include tests/tests.mk
 include tests/checks.mk
+include tests/flat.mk
 
 LEVELS := iwc_slice iwc_top
 SIGNOFF := signoff

@@ -1,4 +1,4 @@
-010: slice signed off
+014: slice signed off
 =====================
 
 Run 009 failed gatesim from one random start. The failing assertion was the
@@ -22,7 +22,7 @@ run 009) passed every check that applies.
    SIGNOFF PASS iwc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 ======================================= ================= =================
-Figure                                  Run 009           Run 010
+Figure                                  Run 009           Run 014
 ======================================= ================= =================
 gatesim                                 0 of 24           24 of 24
 setup slack at SS (ns)                  0.221             0.221
