@@ -66,3 +66,49 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain enters a slice, open while the clock is low so that each bit is held for half a cycle across the boundary"
+
+[[allow]]
+what = "unread_input"
+names = ["fb_data[52]", "fb_data[53]", "fb_data[54]", "fb_data[55]", "fb_data[56]", "fb_data[57]", "fb_data[58]", "fb_data[59]", "fb_data[60]", "fb_data[61]", "fb_data[62]", "fb_data[63]"]
+reason = "feedback bits 63:52 are reserved and ignored, as the interface specification says"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a field in these write data bits (CONTROL uses bits 7:4 and 0, FLUSH bit 0)"
+
+# REGISTER PORT CROSSING
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.core_req", "u_reg_core.core_ack", "u_flush.core_busy"]
+reason = "the four-phase request and acknowledge and the core's busy flag, each a level held until the other side has answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_index", "u_reg_port.core_write", "u_reg_port.core_wdata"]
+reason = "address, direction and write data are held while the request is high, and the core reads them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.core_rdata", "u_reg_core.core_err"]
+reason = "read data and error are held while the core's acknowledge is high, and the register side takes them once the synchronized acknowledge is seen"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_sync_rst_core.u_first_stage"]
+modes = ["func"]
+reason = "the core reset pin, asynchronous at the pin, into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_sync_rst_reg.u_first_stage"]
+modes = ["func"]
+reason = "the register port reset pin, asynchronous at the pin, into its two-flop synchronizer"
