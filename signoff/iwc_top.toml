@@ -5,6 +5,7 @@ patience = 3
 # The slice's views: its final ones, or for an early check the abstract of
 # the placed slice (-D views=build/iwc_slice/abstract -D slow=ss -D typical=tt -D fast=ff).
 [vars]
+layout = "build/iwc_top/final"
 views = "build/iwc_slice/final"
 slow = "SS"
 typical = "TT"
@@ -12,8 +13,8 @@ fast = "FF"
 
 [files]
 synth = "build/iwc_top_synth/iwc_top.v"
-def = "build/iwc_top/final/iwc_top.def"
-gds = "build/iwc_top/final/iwc_top.gds"
+def = "$layout/iwc_top.def"
+gds = "$layout/iwc_top.gds"
 
 [[mode]]
 name = "func"
