@@ -9,7 +9,8 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 008,2026-12-20,2b50793-dirty,iwc_slice,route,0.213,0.000,0.0081,0,0,4288,24010,clock tree of 451 LVT buffers; about 4950 hold buffers; flow extraction at SS setup and FF hold; router markers 0 after fill
 009,2026-12-20,2b50793-dirty,iwc_slice,signoff,0.221,0.000,0.0079,,0,4288,24010,whole sign-off FAIL on gatesim only (seed 1 random start; synthesized and final netlists alike); drop 0.45%; first record
 010,2026-12-20,2b50793-dirty,iwc_top,place,0.093,0.000,-0.005,,,20428,115952,scan: 33667 SDFH in 9 chains stitched by location; chains start and end in the south region after the plan's order missed the scan ports' 588 ps by 241 ps; routed slice views; ideal clocks
-011,2026-12-20,a6b8112-dirty,iwc_top,cts,0.022,0.000,0.010,,,21882,129931,tree of 2176 LVT buffers at 602-645 ps and 43 ps skew; slice clock pins on four branches within 3 ps of the stations at SS (pair 3 +24); chains ordered by leaf cut shift hold buffers from 25527 to 106; routed slice views
+011,2026-12-20,a6b8112-dirty,iwc_top,cts,0.023,0.000,0.020,,,22285,136973,tree of 3309 LVT buffers at 628-668 ps and 40 ps skew; slice clock pins on four branches 4 to 10 ps before the stations at SS and 13 to 21 ps after at FF; chains ordered by leaf cut shift hold buffers from 25527 to 331; routed slice views
 012,2026-12-20,a6b8112-dirty,iwc_top,route,0.063,0.000,0.0083,0,0,24282,154799,extracted in the flow over func and shift at SS and FF; port buffers and a 15% slew margin after sign-off's electrical check failed on the first pass; GDS with the slice merged; routed slice views
 013,2026-12-20,21e1aba-dirty,flat,route,0.134,0.000,0.0043,,,57034,333783,top of run 012 rerun without crosstalk buffering with eight slices of run 008; both levels extracted; slice boundary worst setup +0.206 (scan_in) and hold +0.027 (ob_data FF); nothing lost inside the slice; rebudget proposed
 014,2026-12-20,7f57774,iwc_slice,signoff,0.221,0.000,0.008,0,0,4288,24010,SIGNOFF PASS; gatesim fixed by arming assertions after reset; power 57.1 mW; drop 0.45%
+015,2026-12-20,9ad5c1e-dirty,iwc_top,signoff,0.120,0.000,-0.0013,0,0,22801,142196,sign-off slack and electrical only: electrical PASS; hold misses at FF by 1.3 ps on scan_in[1] into chain 1's first flop in both modes; branch cells named apart from their nets; hold margin 20 ps; routed slice views

@@ -6,7 +6,7 @@ read_def $::env(DEF_FILE)
 
 # Cells, slices and pins, without the power grid, which would hide them.
 # Cells are drawn in detail even at the scale of the whole die.
-save_image -width 700 \
+save_image -width $::env(IMAGE_WIDTH) \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {{Misc/Detailed view} true} \

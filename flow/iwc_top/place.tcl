@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# PORT BUFFERS
+buffer_ports
+
 # SPINE FOOT
 # Every lane enters the spine between the two pair 0 slices, and the south
 # region's logic gathered there too. Its own wiring then overflowed the

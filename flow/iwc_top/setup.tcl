@@ -28,6 +28,11 @@ read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The tool's own settings, kept with the tools.
+if {[info exists ::env(PNR_SETTINGS)]} {
+    source $::env(PNR_SETTINGS)
+}
+
 # The platform gives M8 and M9 no resistance, which stops power grid
 # analysis. These are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
