@@ -454,11 +454,18 @@ clock domain. Chains are stitched by location in the layout, and the RTL ties
 the scan outputs to 0.
 
 * The slice has 2 chains of about 3,700 flip-flops.
-* The top has 9 chains. Chain k (0 to 7) runs through the core flip-flops of
-  the top near slice k and then through both chains of ``u_slice_k`` in
-  series. Chain 8 holds the ``clk_reg`` flip-flops.
+* The top has 9 chains. Chain k (0 to 7) starts at ``scan_in[k]`` in the
+  south region, runs through half of the top's flip-flops of its column there
+  and half of those of station k/2, enters ``u_slice_k`` through a lockup latch,
+  runs through both slice chains in series, and returns through the other
+  half of its south column to ``scan_out[k]``. Chain 8 holds the 53
+  ``clk_reg`` flip-flops. A chain must start and end in the south region,
+  because a scan port that meets a flip-flop of pair 3, about 1,000 um away,
+  misses the port budget (by 143 and 241 ps at placement).
 * A lockup latch is placed where a chain crosses the slice boundary, since the
   clock arrivals on the two sides differ by the insertion delay of the slice.
+  Inside each segment the chain is reordered by clock tree leaf after the
+  tree is built, which removes nearly all hold buffers in mode ``shift``.
 
 Clock gates take ``scan_en`` as test enable, so gated flip-flops shift too, and
 ``scan_en`` gets a buffer tree of its own.
