@@ -44,5 +44,21 @@ early: iwc_slice-place iwc_slice-abstract iwc_top-synth
 model:
 	sh model/run.sh
 
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, then the
+# project's own checks on the final layouts. The slice goes first, since the
+# top reads its views and its run.
+SIGNOFF_ROUTED := SCAN_SLICE_NETLIST=$(IWC_SLICE)/final/iwc_slice.v \
+    SCAN_TOP_NETLIST=$(IWC_TOP)/final/iwc_top.v TARGETS_TOP_DEF=$(IWC_TOP)/final/iwc_top.def \
+    TARGETS_TOP_BLOCK_LEF=$(IWC_SLICE)/final/iwc_slice.lef
+
+signoff:
+	$(MAKE) iwc_slice-final
+	$(SIGNOFF) run signoff/iwc_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/iwc_slice
+	$(MAKE) iwc_top-final
+	$(SIGNOFF) run signoff/iwc_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/iwc_top
+	$(MAKE) $(SIGNOFF_ROUTED) scan-sim-slice scan-sim-top targets-slice targets-top \
+	    flat-timing latency xcheck iwc_top-check
+
 # CONTINUOUS INTEGRATION
 ci: function iwc_slice-place iwc_slice-check iwc_slice-check-bad iwc_slice-equiv iwc_slice-equiv-bad early latency latency-bad xcheck xcheck-bad scan-sim-slice scan-sim-slice-bad
