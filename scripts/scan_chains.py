@@ -7,9 +7,10 @@ import sys
 
 # CELL KINDS
 # ASAP7 names a cell's function in its master name. Hold buffers (HB) and
-# buffers pass the chain unchanged, inverters and QN outputs invert it.
+# buffers pass the chain unchanged, inverters (clock inverters too, which
+# repair uses as drivers) and QN outputs invert it.
 BUFFERS = ("BUF*", "HB*")
-INVERTERS = ("INV*",)
+INVERTERS = ("INV*", "CKINVDC*")
 LOCKUPS = ("DLL*", "DHL*")
 CLOCK_GATES = ("ICG*",)
 PLAIN_FLOPS = ("DFF*",)
