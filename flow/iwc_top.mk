@@ -148,7 +148,7 @@ IWC_TOP_BACKEND_ENV = \
 $(IWC_TOP_STAMPS)/backend_settings: FORCE
 	@$(call settings_stamp,$(IWC_TOP_BACKEND_ENV))
 
-.PHONY: iwc_top-cts iwc_top-route iwc_top-finish iwc_top-gds iwc_top-final iwc_top-routed-image
+.PHONY: iwc_top-cts iwc_top-route iwc_top-finish iwc_top-eco iwc_top-gds iwc_top-final iwc_top-routed-image
 
 # CLOCK TREE
 iwc_top-cts: $(IWC_TOP)/5_cts.odb
@@ -165,17 +165,42 @@ $(IWC_TOP_STAMPS)/route.md5: $(IWC_TOP_STAMPS)/backend_settings flow/iwc_top/rou
 $(IWC_TOP)/6_route.odb $(IWC_TOP)/6_route.def &: $(IWC_TOP)/5_cts.odb $(IWC_TOP_STAMPS)/route.md5
 	$(call iwc_top_stage,route,INPUT_DB=$< $(IWC_TOP_BACKEND_ENV))
 
-# FILL, CHECKS AND FINAL FILES
+# FILL, CHECKS AND FINISHED FILES
+# The finished layout is kept apart from the final files, which the ECO
+# writes.
 IWC_TOP_SHIFT_SDC := constraints/iwc_top_shift.sdc
-iwc_top-finish: $(IWC_TOP_FINAL)/iwc_top.def
+IWC_TOP_FINISHED := $(IWC_TOP)/7_finish
+iwc_top-finish: $(IWC_TOP_FINISHED)/iwc_top.odb
 $(IWC_TOP_STAMPS)/finish.md5: $(IWC_TOP_STAMPS)/backend_settings flow/iwc_top/finish.tcl $(IWC_TOP_SHIFT_SDC) \
         $(IWC_TOP_FLOW) FORCE
 	@$(content_stamp)
-$(IWC_TOP_FINAL)/iwc_top.def $(IWC_TOP_FINAL)/iwc_top.odb $(IWC_TOP_FINAL)/iwc_top.v \
-        $(IWC_TOP_FINAL)/iwc_top.spef $(IWC_TOP_FINAL)/iwc_top.sdc &: \
+$(IWC_TOP_FINISHED)/iwc_top.def $(IWC_TOP_FINISHED)/iwc_top.odb $(IWC_TOP_FINISHED)/iwc_top.v \
+        $(IWC_TOP_FINISHED)/iwc_top.spef $(IWC_TOP_FINISHED)/iwc_top.sdc &: \
         $(IWC_TOP)/6_route.odb $(IWC_TOP_STAMPS)/finish.md5
 	$(call iwc_top_stage,finish,INPUT_DB=$< SHIFT_SDC_FILE=$(IWC_TOP_SHIFT_SDC) SYNC_FIRST_STAGE="$(IWC_TOP_SYNC_FIRST_STAGE)" \
-	    $(IWC_TOP_BACKEND_ENV))
+	    $(IWC_TOP_BACKEND_ENV) FINAL_DIR=$(IWC_TOP_FINISHED))
+
+# HOLD ECO
+# Hold at the ends behind input ports is judged on sign-off's extraction of
+# the finished layout, from its slack check with layout set to the finished
+# folder.
+IWC_TOP_ECO_PARASITICS ?= build/signoff/iwc_top-slack/parasitics
+IWC_TOP_ECO_ENV = \
+    ECO_PARASITICS=$(IWC_TOP_ECO_PARASITICS) \
+    ECO_HOLD_TARGET=28 \
+    ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R
+
+$(IWC_TOP_STAMPS)/eco_settings: FORCE
+	@$(call settings_stamp,$(IWC_TOP_ECO_ENV))
+
+iwc_top-eco: $(IWC_TOP_FINAL)/iwc_top.def
+$(IWC_TOP_STAMPS)/eco.md5: $(IWC_TOP_STAMPS)/backend_settings $(IWC_TOP_STAMPS)/eco_settings flow/iwc_top/eco.tcl \
+        $(IWC_TOP_SHIFT_SDC) $(IWC_TOP_FLOW) FORCE
+	@$(content_stamp)
+$(IWC_TOP_FINAL)/iwc_top.def $(IWC_TOP_FINAL)/iwc_top.odb $(IWC_TOP_FINAL)/iwc_top.v \
+        $(IWC_TOP_FINAL)/iwc_top.spef $(IWC_TOP_FINAL)/iwc_top.sdc &: \
+        $(IWC_TOP_FINISHED)/iwc_top.odb $(IWC_TOP_STAMPS)/eco.md5
+	$(call iwc_top_stage,eco,INPUT_DB=$< SHIFT_SDC_FILE=$(IWC_TOP_SHIFT_SDC) $(IWC_TOP_BACKEND_ENV) $(IWC_TOP_ECO_ENV))
 
 # GDS
 # The kit's cells and the routed slice's own GDS are merged in. The SRAMs
@@ -191,7 +216,7 @@ $(IWC_TOP_FINAL)/iwc_top.gds: $(IWC_TOP_FINAL)/iwc_top.def $(IWC_SLICE_VIEWS)/iw
 	    -rd blocks="$(IWC_SLICE_VIEWS)/iwc_slice.gds" \
 	    -rd allow_empty="fake.*" > $(IWC_TOP)/logs/gds.log 2>&1 || { tail -20 $(IWC_TOP)/logs/gds.log; exit 1; }
 
-iwc_top-final: iwc_top-finish iwc_top-gds
+iwc_top-final: iwc_top-finish iwc_top-eco iwc_top-gds
 
 # ROUTED PICTURE
 iwc_top-routed-image: $(IWC_TOP_FINAL)/iwc_top.def

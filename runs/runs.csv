@@ -14,3 +14,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 013,2026-12-20,21e1aba-dirty,flat,route,0.134,0.000,0.0043,,,57034,333783,top of run 012 rerun without crosstalk buffering with eight slices of run 008; both levels extracted; slice boundary worst setup +0.206 (scan_in) and hold +0.027 (ob_data FF); nothing lost inside the slice; rebudget proposed
 014,2026-12-20,7f57774,iwc_slice,signoff,0.221,0.000,0.008,0,0,4288,24010,SIGNOFF PASS; gatesim fixed by arming assertions after reset; power 57.1 mW; drop 0.45%
 015,2026-12-20,9ad5c1e-dirty,iwc_top,signoff,0.120,0.000,-0.0013,0,0,22801,142196,sign-off slack and electrical only: electrical PASS; hold misses at FF by 1.3 ps on scan_in[1] into chain 1's first flop in both modes; branch cells named apart from their nets; hold margin 20 ps; routed slice views
+016,2026-12-20,4e4ae7a-dirty,iwc_top,eco,,,0.0065,,,22802,142209,hold ECO of 13 BUFx2_ASAP7_75t_R before ends behind input ports; scan_in[1] to chain 1 first flop -1.3 to +19.8 ps at FF in sign-off; router 0 markers; sign-off routing rules killed for memory; slack and electrical unfinished at writing

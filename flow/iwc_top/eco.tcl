@@ -1,0 +1,175 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+set reports $::env(REPORTS_DIR)
+set final $::env(FINAL_DIR)
+file mkdir $final
+
+# SIGN-OFF PARASITICS
+# Sign-off's own extraction of the finished layout, so that hold is judged on
+# its wires. The nets that the ECO adds have none and are timed without wire,
+# which makes the added delay smaller than it will be.
+foreach corner {ss ff} {
+    read_spef -corner $corner $::env(ECO_PARASITICS)/[string toupper $corner].spef
+}
+
+proc report_eco {stage} {
+    puts "eco: $stage"
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
+    foreach corner {ss ff} {
+        report_checks -corner $corner -path_delay min -group_path_count 1 -format end
+    }
+}
+
+proc hold_slack {pin} {
+    set path [lindex [find_timing_paths -path_delay min -corner ff -to [get_pins $pin]] 0]
+    if {$path eq ""} {
+        return 1e6
+    }
+    return [sta::time_sta_ui [$path slack]]
+}
+
+report_eco "before"
+
+# HOLD ENDS
+# Only ends behind an input port are taken. Their reference register is
+# chosen when the constraints are read, here before the parasitics, and
+# sign-off chooses it on its extracted tree. At FF this session's reference
+# clock comes 22.7 ps later than sign-off's, and hold reads that much higher,
+# so the target is in this session's reckoning.
+set target $::env(ECO_HOLD_TARGET)
+set ends {}
+foreach path [find_timing_paths -path_delay min -corner ff -slack_max $target -group_path_count 1000 \
+        -endpoint_path_count 1] {
+    if {[[sta::get_property $path startpoint] is_top_level_port]} {
+        lappend ends [get_full_name [$path pin]]
+    }
+}
+set ends [lsort -unique $ends]
+puts "eco: [llength $ends] ends behind input ports under [format %.1f $target] ps of hold at FF"
+report_checks -corner ff -path_delay min -to [get_pins $ends] -group_path_count 20 -format full_clock_expanded \
+    -digits 1 > $reports/eco_hold_before.rpt
+
+# INCREMENTAL ROUTING
+# The fill is taken out for room, and the global router follows the edits
+# from here on.
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -start_incremental
+
+# HOLD BUFFERS
+# A chain of hold buffers goes in front of each end until it reaches the
+# target, at most four to an end. The tool must be given both names, or it
+# crashes.
+set unchanged [$block getInsts]
+set added {}
+set touched {}
+set index 0
+foreach end $ends {
+    set slack [hold_slack $end]
+    set chain 0
+    while {$slack < $target && $chain < 4} {
+        set pin [get_pins $end]
+        lappend touched [get_full_name [get_nets -of_objects $pin]]
+        set buffer [insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin \
+            -buffer_name eco_hold_$index -net_name eco_hold_net_$index]
+        if {[catch {get_full_name $buffer} name]} {
+            set name [$buffer getName]
+        }
+        lappend added $name
+        lappend touched [get_full_name [get_nets -of_objects $pin]]
+        incr index
+        incr chain
+        set before $slack
+        set slack [hold_slack $end]
+        puts [format "eco: %s %+.1f -> %+.1f ps" $end $before $slack]
+    }
+}
+puts "eco: [llength $added] hold buffers added"
+
+# PLACEMENT
+# Only the new buffers may move, so that no routed cell has to be rerouted.
+set locked {}
+foreach inst $unchanged {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ROUTING
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# CHECKS
+set faults [check_wiring]
+puts "eco: $faults wiring faults"
+detailed_route -check_only -output_drc $reports/eco_drc.rpt
+set report [open $reports/eco_drc.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+puts "eco: $markers router markers"
+if {$faults > 0 || $markers > 0} {
+    error "eco: $faults wiring faults and $markers router markers"
+}
+
+# OUTPUTS
+# As in the finish stage, the database and DEF are written before
+# extraction, which drops the router's patches.
+write_db $final/iwc_top.odb
+write_def $final/iwc_top.def
+set physical {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+        lappend physical [[$inst getMaster] getName]
+    }
+}
+write_verilog -remove_cells [lsort -unique $physical] $final/iwc_top.v
+write_sdc $final/iwc_top.sdc
+
+# EXTRACTION
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $final/iwc_top.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $final/iwc_top.spef
+}
+
+# REPORTS
+# Both modes, on the flow's own extraction.
+proc report_mode {mode ends} {
+    set reports $::env(REPORTS_DIR)
+    report_checks -corner ss -path_delay max -group_path_count 20 -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 1 > $reports/eco_${mode}_setup.rpt
+    report_checks -corner ff -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 \
+        > $reports/eco_${mode}_hold.rpt
+    report_checks -corner ff -path_delay min -to [get_pins $ends] -group_path_count 20 \
+        -format full_clock_expanded -digits 1 > $reports/eco_${mode}_hold_ends.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_${mode}_electrical.rpt
+    report_eco "mode $mode"
+}
+
+report_design_area
+report_mode func $ends
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+foreach corner {ss ff} {
+    read_spef -corner $corner $final/iwc_top.spef
+}
+report_mode shift $ends
