@@ -17,7 +17,7 @@ M4 on the west edge, which faces the spine. The routed top is in
 
 ## Targets and results
 
-Figures come from commit `FIGCOMMIT` and the runs named, each recorded in
+Figures come from the runs named, up to commit `dda29fa`, each recorded in
 `runs/` with a row in `runs/runs.csv`. Figures that rest on the abstract SRAM
 views (typical-only Liberty, no layout) are estimates.
 
@@ -62,6 +62,13 @@ with its figure in `signoff/pending`:
   sign-off runs shared the machine.
 * ir: static drop of 4.15% on VDD and 5.26% on VSS against the top's 1.5%.
   The grid over the slices needs more connections to their M6 straps.
+* Not judged at the top: drc, clocks, sdc, constrained, exceptions, levels,
+  goals and record. The whole run was stopped in DRC after 114 of its 605
+  windows, which would have taken about three hours more.
+* The one rebudget: the first flat run (run 013, on the layout of run 012)
+  gives each port's slack in all eight contexts, and
+  `runs/flat/rebudget.csv` holds the proposed split, but the budget has not
+  been changed and the slice has not been re-closed against it.
 
 Closed:
 
