@@ -25,7 +25,7 @@ views (typical-only Liberty, no layout) are estimates.
 |---|---|---|
 | Core clock 850 MHz, setup at SS, slice | +221 ps, extracted, signed off | run 014 |
 | Core clock 850 MHz, setup at SS, top | +120 ps, extracted | runs 015, 017 |
-| Hold at FF, slice / top | +7.9 ps / -1.3 ps before the ECO, +19.8 ps after it (open) | runs 014, 016, 017 |
+| Hold at FF, slice / top | +7.9 ps / -1.3 ps before the ECO stage, met after it | runs 014, 016, 017, 018 |
 | Flat timing, every slice boundary path in all eight contexts | all positive: least setup +206 ps (SS), least hold +26.5 ps (FF) | run 013 |
 | Two lines per cycle sustained (2,000 per 1,000 cycles) | 2,001 | bench `test=workload` |
 | One line per cycle with every drain to the LLC | 1,001 | bench `test=llc_only` |
@@ -56,8 +56,10 @@ with its figure in `signoff/pending`:
   connects count as differences, because the check compares a block's pins
   and cannot exempt them (a fault of the sign-off command; the top's scan
   shift simulation stands in).
-* slack: one hold end 1.3 ps short at FF, fixed by the ECO stage (+19.8 ps,
-  run 016) but not yet judged by a whole run.
+* slack: one hold end was 1.3 ps short at FF in run 017. The ECO stage
+  (run 016) fixes it, and on the layout after the ECO sign-off's slack and
+  electrical checks pass in every mode and corner (run 018); no whole run has
+  judged that layout yet.
 * routing: the router's rule check was killed for lack of memory while two
   sign-off runs shared the machine.
 * ir: static drop of 4.15% on VDD and 5.26% on VSS against the top's 1.5%.
