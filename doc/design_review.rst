@@ -114,8 +114,9 @@ in the choice of victim, or costs area, timing or a flow run.
        are gated.
      - Four-state simulation after reset with every flip-flop and macro
        unknown (``make xcheck``, passes, and fails on a credit count without
-       reset). ``test=resets`` on the netlist from all-ones and random start
-       states, which needs the sign-off gate simulation and has not run yet.
+       reset). Every bench run, ``test=resets`` among them, on the synthesized
+       and final netlists from all-ones and three random starts: the sign-off
+       gate simulation passes at both levels (runs 014 and 017).
        Queue overrun assertions in ``test=workload``, which pass.
    * - R9
      - The top holds about 20,000 flip-flops in port stages, station buffers,
@@ -139,7 +140,7 @@ in the choice of victim, or costs area, timing or a flow run.
        more, pins on M4, and the outer column nets crossing on M6.
      - CI floorplan check. runs/ records 003 and 004: the 112 x 179 um outline
        read 53.1% at placement, so the outline became 114.97 x 182.79 um
-       (50.7% placed). Utilization of the routed slice is not measured yet.
+       (50.7% placed). The routed slice reads 53.1% (run 014).
    * - S1
      - The head of channel 1 waits for a credit of slice 5, and its second
        entry holds a write to X. The head of channel 0 is a newer write to X,
