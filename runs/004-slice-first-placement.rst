@@ -37,7 +37,7 @@ through the selection of one of six drain buffer entries into the outbound data
 register. The select fans out to 256 bits, and repair buffers it in several
 stages. Next come the tag pipeline's decision cycle (240 ps of tag macro
 access, tag compare, victim selection and the enables of the tag macros for
-the write-back) and the input queue's issue into staging and the counter
+the write-back) and the input queue's dispatch into staging and the counter
 unit's read port.
 
 Routing room in the tag channel

@@ -41,7 +41,7 @@ Diagnosis
   command. The top's scan shift simulation passes on every chain.
 * slack: the ECO stage of run 016 fixes the one hold end.
 * routing: the rule check was killed for lack of memory, because a second
-  sign-off run shared the machine at the time. It must run alone.
+  sign-off run was using the machine at the time. It must run alone.
 * ir: the drop peaks at pair 2, halfway up the spine, on both rails. The
   top grid reaches the slices' M6 straps through M7 straps at a 21.6 um pitch
   and the M8/M9 mesh; the connections over the slices are too few for the

@@ -61,7 +61,7 @@ with its figure in `signoff/pending`:
   electrical checks pass in every mode and corner (run 018); no whole run has
   judged that layout yet.
 * routing: the router's rule check was killed for lack of memory while two
-  sign-off runs shared the machine.
+  sign-off runs ran at once.
 * ir: static drop of 4.15% on VDD and 5.26% on VSS against the top's 1.5%.
   The grid over the slices needs more connections to their M6 straps.
 * Not judged at the top: drc, clocks, sdc, constrained, exceptions, levels,
