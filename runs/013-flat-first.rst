@@ -15,7 +15,7 @@ also timed alone with its own constraints, for each port's slack against the
 budget as it stands.
 
 The run is ``make flat-timing`` (``tests/flat.mk``, ``scripts/flat_timing.tcl``)
-in the place-and-route tool, on 4 threads. The tables are in ``runs/flat/``:
+in the place-and-route tool, on 4 threads. The tables are in ``runs/flat/before/``:
 ``flat_<mode>_<corner>.csv`` with the worst bit of every port in every
 instance, ``slice_<mode>_<corner>.csv`` for the slice alone, and a summary
 beside each.
@@ -124,7 +124,9 @@ spares beyond the bit's worst flat slack over the eight contexts (func, SS).
 Each port's delay becomes what its worst bit needs, rounded up to 5 ps, and
 the slice gets the rest of the 1,176 ps. The slice's slack alone at the new
 delay is then about the worst flat slack, which is positive for every port.
-The table is ``runs/flat/rebudget.csv``, written by ``scripts/flat_budget.py``.
+The table was ``runs/flat/rebudget.csv``, written by
+``scripts/flat_budget.py``. Run 019 replaced this proposal by one that
+splits each port's flat slack evenly between the two sides.
 
 =============== ====== ====== ========= ========= ======== ======= ===========
 Port            Dir.   Now    Top needs Context   Proposed Slice   Slice slack

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import csv
+import gzip
 import math
+import os
 import re
 import sys
 
@@ -25,7 +27,10 @@ if not budget:
 # context that has it.
 def worst_bits(name, check):
     found = {}
-    with open(f"{folder}/{name}") as handle:
+    path = f"{folder}/{name}"
+    if not os.path.exists(path) and os.path.exists(path + ".gz"):
+        path += ".gz"
+    with (gzip.open(path, "rt") if path.endswith(".gz") else open(path)) as handle:
         for row in csv.DictReader(handle):
             if row["setup_or_hold"] != check:
                 continue
@@ -45,9 +50,11 @@ flat_hold = worst_bits("flat_func_ff_bits.csv", "hold")
 
 # PROPOSAL
 # A bit's top side needs the port's delay less what the slice alone spares
-# beyond the bit's worst context. The port's top side gets what its worst bit
-# needs, rounded up to the grain, and the slice the rest of the period. A port
-# untimed at SS in either run keeps its delay.
+# beyond the bit's worst context. The bit's flat slack is then split evenly,
+# so each side keeps half of it against later layout changes. The port's top
+# side gets the most that any bit asks for, rounded up to the grain, and the
+# slice the rest of the period. A port untimed at SS in either run keeps its
+# delay.
 rows = []
 for port, (direction, delay) in budget.items():
     row = {"port": port, "direction": direction, "budget_ps": f"{delay:.0f}"}
@@ -55,14 +62,16 @@ for port, (direction, delay) in budget.items():
     for key in flat_setup:
         if key[0] == port and key in alone_setup:
             flat, instance = flat_setup[key]
-            needs.append((delay + alone_setup[key][0] - flat, key[1], instance))
+            need = delay + alone_setup[key][0] - flat
+            needs.append((need + max(flat, 0.0) / 2, need, key[1], instance))
     if needs:
-        need, bit, instance = max(needs)
-        proposed = STEP * math.ceil(need / STEP)
-        spare = min(alone_setup[(port, needed_bit)][0] for _, needed_bit, _ in needs)
-        flat = min(flat_setup[(port, needed_bit)][0] for _, needed_bit, _ in needs)
+        asked, need, bit, instance = max(needs)
+        proposed = STEP * math.ceil(asked / STEP)
+        spare = min(alone_setup[(port, needed_bit)][0] for _, _, needed_bit, _ in needs)
+        flat = min(flat_setup[(port, needed_bit)][0] for _, _, needed_bit, _ in needs)
         row.update({
             "top_need_ps": f"{need:.1f}",
+            "top_asked_ps": f"{asked:.1f}",
             "worst_bit": bit,
             "worst_context": instance,
             "proposed_ps": f"{proposed:.0f}",
@@ -84,7 +93,7 @@ for port, (direction, delay) in budget.items():
         row["slice_alone_hold_ff_ps"] = f"{min(holds):.1f}"
     rows.append(row)
 
-columns = ["port", "direction", "budget_ps", "top_need_ps", "worst_bit", "worst_context", "proposed_ps",
+columns = ["port", "direction", "budget_ps", "top_need_ps", "top_asked_ps", "worst_bit", "worst_context", "proposed_ps",
            "change_ps", "slice_share_ps", "slice_alone_setup_ps", "slice_setup_after_ps", "flat_setup_ps",
            "slice_alone_hold_ff_ps", "flat_hold_ff_ps", "hold_context"]
 with open(target, "w", newline="") as handle:

@@ -1,7 +1,8 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../flow/asap7.mk
 
 FLAT := build/flat
-FLAT_TABLES := runs/flat
+FLAT_TABLES ?= runs/flat/after
+FLAT_BEFORE := runs/flat/before
 FLAT_TOP ?= build/iwc_top/final
 FLAT_SLICE ?= build/iwc_slice/final
 FLAT_TOP_NETLIST ?= $(FLAT_TOP)/iwc_top.v
@@ -24,7 +25,7 @@ flat_session = mkdir -p $(4) $(5) && \
     SLICE_BUDGET=constraints/iwc_slice_budget.tcl \
     $(6) $(PNR) scripts/flat_timing.tcl
 
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-rebudget flat-compare flat-timing-bad
 
 # FLAT TIMING
 # The slice is timed alone first, with its own constraints, for each port's
@@ -41,7 +42,18 @@ flat-timing:
 	            || tail -20 $(FLAT)/$(level)_$(mode)_$(corner).log; failed="$$failed $(level)/$(mode)/$(corner)"; }; \
 	    grep -h "^whole design\|^boundary\|^run time" $(FLAT_TABLES)/$(level)_$(mode)_$(corner).txt 2>/dev/null; ))) \
 	if [ -n "$$failed" ]; then echo "flat timing failed in$$failed"; exit 1; fi
-	python3 scripts/flat_budget.py constraints/iwc_slice_budget.tcl $(FLAT) $(FLAT_PERIOD) $(FLAT_TABLES)/rebudget.csv
+
+# REBUDGET
+# The one revision of the slice budget comes from the first flat run, whose
+# tables and bits are kept in runs/flat/before with the budget it ran on.
+flat-rebudget:
+	python3 scripts/flat_budget.py $(FLAT_BEFORE)/iwc_slice_budget.tcl $(FLAT_BEFORE)/bits $(FLAT_PERIOD) \
+	    runs/flat/rebudget.csv
+
+# Per-port slack before and after the rebudget, worst over modes and contexts.
+flat-compare:
+	python3 scripts/flat_compare.py $(FLAT_BEFORE)/iwc_slice_budget.tcl constraints/iwc_slice_budget.tcl \
+	    $(FLAT_BEFORE) $(FLAT_TABLES) runs/flat/compare.csv
 
 # BAD INPUTS
 # u_slice_7 alone is given an edited copy of the routed slice's SPEF. With
