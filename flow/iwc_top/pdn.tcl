@@ -7,17 +7,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, and narrow, sparse straps on M5 to M7, which leave the
-# spine's lanes most of their tracks. M8 and M9 carry the current across the
-# die from the bumps.
+# Rails on M1 and M2, then straps on M5 to M9. The south region draws about
+# 1 uW/um2 along its lowest rows, and each slice's current enters its M6
+# straps through the top's M7 straps above it, so M5 and M6 stand every 5.4 um
+# and M7 every 10.8 um. M8 and M9 carry no signals and stand at 6 and 10 um,
+# M8 at the wide-metal spacing of 1 um.
+# With the first grid (M5 and M6 at 10.8 um, M7 at 21.6 um, M8 and M9 at
+# 20 um) the static drop was 4.15% on VDD and 5.26% on VSS.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.288 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 20 -offset 4.2 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 20 -offset 13.92 -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.216 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 6 -offset 4.2 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10 -offset 13.92 -starts_with POWER -extend_to_boundary
 
 # The cut pitches keep the via arrays on V6 and V8 at the rule deck's spacing.
 add_pdn_connect -grid core -layers {M1 M2}
