@@ -183,8 +183,18 @@ $(IWC_TOP_FINISHED)/iwc_top.def $(IWC_TOP_FINISHED)/iwc_top.odb $(IWC_TOP_FINISH
 # HOLD ECO
 # Hold at the ends behind input ports is judged on sign-off's extraction of
 # the finished layout, from its slack check with layout set to the finished
-# folder.
-IWC_TOP_ECO_PARASITICS ?= build/signoff/iwc_top-slack/parasitics
+# folder. That check fails on the very misses that the ECO is for, so only
+# its parasitics are required here, and the ECO stops on parasitics that do
+# not annotate every driver of the layout.
+IWC_TOP_ECO_SIGNOFF := build/signoff/iwc_top-finished
+IWC_TOP_ECO_PARASITICS := $(IWC_TOP_ECO_SIGNOFF)/parasitics
+$(IWC_TOP_ECO_PARASITICS)/SS.spef $(IWC_TOP_ECO_PARASITICS)/FF.spef &: $(IWC_TOP_FINISHED)/iwc_top.def \
+        $(IWC_TOP_FINISHED)/iwc_top.odb
+	mkdir -p $(IWC_TOP)/logs
+	-$(SIGNOFF) run signoff/iwc_top.toml --only slack -j $(SIGNOFF_JOBS) -D layout=$(IWC_TOP_FINISHED) \
+	    --out $(IWC_TOP_ECO_SIGNOFF) > $(IWC_TOP)/logs/eco_parasitics.log 2>&1
+	test -s $(IWC_TOP_ECO_PARASITICS)/SS.spef && test -s $(IWC_TOP_ECO_PARASITICS)/FF.spef \
+	    || { tail -20 $(IWC_TOP)/logs/eco_parasitics.log; exit 1; }
 IWC_TOP_ECO_ENV = \
     ECO_PARASITICS=$(IWC_TOP_ECO_PARASITICS) \
     ECO_HOLD_TARGET=28 \
@@ -199,7 +209,8 @@ $(IWC_TOP_STAMPS)/eco.md5: $(IWC_TOP_STAMPS)/backend_settings $(IWC_TOP_STAMPS)/
 	@$(content_stamp)
 $(IWC_TOP_FINAL)/iwc_top.def $(IWC_TOP_FINAL)/iwc_top.odb $(IWC_TOP_FINAL)/iwc_top.v \
         $(IWC_TOP_FINAL)/iwc_top.spef $(IWC_TOP_FINAL)/iwc_top.sdc &: \
-        $(IWC_TOP_FINISHED)/iwc_top.odb $(IWC_TOP_STAMPS)/eco.md5
+        $(IWC_TOP_FINISHED)/iwc_top.odb $(IWC_TOP_ECO_PARASITICS)/SS.spef $(IWC_TOP_ECO_PARASITICS)/FF.spef \
+        $(IWC_TOP_STAMPS)/eco.md5
 	$(call iwc_top_stage,eco,INPUT_DB=$< SHIFT_SDC_FILE=$(IWC_TOP_SHIFT_SDC) $(IWC_TOP_BACKEND_ENV) $(IWC_TOP_ECO_ENV))
 
 # GDS

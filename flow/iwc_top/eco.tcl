@@ -12,6 +12,19 @@ foreach corner {ss ff} {
     read_spef -corner $corner $::env(ECO_PARASITICS)/[string toupper $corner].spef
 }
 
+# An extraction of another layout leaves drivers without parasitics, or with
+# only part of them, and its slack would steer the ECO wrongly.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "eco: cannot read the annotation report: $annotation"
+}
+if {$unannotated > 0 || $partial > 0} {
+    error "eco: the parasitics in $::env(ECO_PARASITICS) leave $unannotated drivers unannotated and $partial in part; they are not of this layout"
+}
+
 proc report_eco {stage} {
     puts "eco: $stage"
     report_worst_slack -max -digits 1
