@@ -570,13 +570,24 @@ the west edge. ``clk_core`` enters the south edge at the spine axis.
 Power
 -----
 
-M8 and M9 carry the top grid, with via stacks down to the M6 straps of the
-slices. The grid is fed at points on M9 that stand for the bump field above the
-partition: bumps on a 40 um array, VDD and VSS alternating along each row and
-offset by one bump from row to row, so each net has a bump every 80 um along a
-row, with three feed points on the M9 strap under each bump. That array is our
-assumption until chip integration gives a bump map; the points are written by
-the power grid stage and read by the sign-off configuration.
+The top grid has rails on M1 and M2 and straps on M5 to M9. M5 and M6 straps
+stand every 5.4 um and M7 straps every 10.8 um (0.544 um wide), and the M7
+straps cross the M6 straps of the slices, which are the slices' supply pins.
+M8 straps stand every 6 um, 1.6 um wide at the wide-metal spacing of 1 um, and
+M9 straps every 10 um. Neither carries signals. The grid is fed at points on M9
+that stand for the bump field above the partition: bumps on a 40 um array, VDD
+and VSS alternating along each row and offset by one bump from row to row, so
+each net has a bump every 80 um along a row, with three feed points on each M9
+strap of the bump's net under its 16 um pad. That array is our assumption
+until chip integration gives a bump map; the points are written by the power
+grid stage and read by the sign-off configuration.
+
+The first top grid had M5 and M6 straps every 10.8 um, M7 every 21.6 um, and
+M8 and M9 every 20 um. It dropped 4.15% on VDD and 5.26% on VSS, in the lowest
+rows of the south region, which draw about 1 uW/um2, and at each slice. In
+sign-off's analysis a slice's current enters each of its M6 straps at the
+slice's centre line, so the top's M7 and M8 straps nearest that line carry it
+all.
 
 The static drop limit of 2.5% per rail is split between the levels, since
 their drops add. The slice gets 1.0% (6.3 mV at 0.63 V) and the top 1.5%
@@ -607,9 +618,12 @@ must absorb:
 * Flat timing across both levels with extracted parasitics, at SS and FF in
   both modes, then gives the slack of each port in each context.
 * The budget is revised once from that run. Each port moves toward the side
-  with more slack in its worst context, and one set still serves all eight. The
-  slice is closed again against it, and per-port slack before and after goes
-  into the run record. This has not been run yet.
+  with more slack in its worst context, and one set still serves all eight.
+  The top side gets what the port's worst bit needs plus half of that bit's
+  flat slack, rounded up to 5 ps, and the slice the rest of the period, so
+  both sides keep half of the slack. Ports without a timed path keep 588 ps.
+  The slice is closed again against the new table, and per-port slack before
+  and after goes into the run record.
 
 Fabric ports have 470 ps of input and output delay, so each goes straight to or
 from a port register, with 1.176 - 0.470 - 0.035 = 0.671 ns left for the wire
