@@ -17,3 +17,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 016,2026-12-20,4e4ae7a-dirty,iwc_top,eco,,,0.0065,,,22802,142209,hold ECO of 13 BUFx2_ASAP7_75t_R before ends behind input ports; scan_in[1] to chain 1 first flop -1.3 to +19.8 ps at FF in sign-off; router 0 markers; sign-off routing rules killed for memory; slack and electrical unfinished at writing
 017,2026-12-20,e8b51a0,iwc_top,signoff,0.120,0.000,-0.0013,0,,22801,142196,whole run stopped in DRC; equiv and rtl fail on slice scan_in pins; ir 4.15% VDD 5.26% VSS; routing rules killed for memory
 018,2026-12-20,16a31ac,iwc_top,eco check,0.120,0.000,0.0065,0,,22802,142209,sign-off slack and electrical pass after the ECO; routing rule check not finished
+019,2026-12-20,522cc67,iwc_slice,signoff,0.093,0.000,0.009,0,0,4262,23857,SIGNOFF PASS against the revised budget; least setup on scan_in[0] +93 ps; inside +135 ps; power 57.0 mW; drop 0.45%
