@@ -13,16 +13,31 @@ foreach corner {ss ff} {
 }
 
 # An extraction of another layout leaves drivers without parasitics, or with
-# only part of them, and its slack would steer the ECO wrongly.
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
+# only part of them, and its slack would steer the ECO wrongly. Only a driver
+# without a load may stay unannotated (an unread input port or an unused
+# half-adder output).
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    error "eco: cannot read the annotation report: $annotation"
+    error "eco: cannot read the annotation report"
 }
-if {$unannotated > 0 || $partial > 0} {
-    error "eco: the parasitics in $::env(ECO_PARASITICS) leave $unannotated drivers unannotated and $partial in part; they are not of this layout"
+set loaded {}
+foreach line [split [string range $annotation 0 [string first "partially unannotated" $annotation]] "\n"] {
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set port [get_ports -quiet $name]
+    if {$port ne ""} {
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $port]]
+    } else {
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name]]]
+        set loads [lrange $loads 1 end]
+    }
+    if {[llength $loads] > 0} {
+        lappend loaded $name
+    }
+}
+puts "eco: $unannotated unannotated drivers, [llength $loaded] of them with loads, $partial partially annotated"
+if {[llength $loaded] > 0 || $partial > 0} {
+    error "eco: the parasitics in $::env(ECO_PARASITICS) leave [llength $loaded] drivers with loads unannotated ([lrange $loaded 0 4]) and $partial in part; they are not of this layout"
 }
 
 proc report_eco {stage} {
