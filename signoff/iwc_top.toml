@@ -63,10 +63,10 @@ name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained by location after the first global placement"
+reason = "scan flops are swapped in after the floorplan and chained by location after the first global placement; the stitching drives each slice's scan inputs, which the RTL ties to 0, and a slice reads them only while scan_en is 1 (its own equivalence run holds scan_en at 0), so they are held at the RTL's 0"
 
 [[allow]]
 what = "latch"
