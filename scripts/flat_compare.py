@@ -23,7 +23,8 @@ def budget(path):
 
 # PORT TABLES
 # The worst slack of each port over both modes and every context, in ps:
-# setup from the SS tables and hold from the FF tables.
+# setup from the SS tables and hold from the FF tables. A port with no timed
+# path (scan_en under case analysis) has an empty slack.
 def worst(folder, level):
     found = {}
     for corner, check in (("ss", "setup"), ("ff", "hold")):
@@ -35,6 +36,8 @@ def worst(folder, level):
                     if row["setup_or_hold"] != check:
                         continue
                     rows += 1
+                    if row["slack_ns"] == "":
+                        continue
                     slack = 1000 * float(row["slack_ns"])
                     key = (row["port"], check)
                     if key not in found or slack < found[key][0]:

@@ -25,7 +25,7 @@ flat_session = mkdir -p $(4) $(5) && \
     SLICE_BUDGET=constraints/iwc_slice_budget.tcl \
     $(6) $(PNR) scripts/flat_timing.tcl
 
-.PHONY: flat-timing flat-rebudget flat-compare flat-timing-bad
+.PHONY: flat-timing flat-rebudget flat-compare flat-compare-bad flat-timing-bad
 
 # FLAT TIMING
 # The slice is timed alone first, with its own constraints, for each port's
@@ -56,6 +56,19 @@ flat-compare:
 	    $(FLAT_BEFORE) $(FLAT_TABLES) runs/flat/compare.csv
 
 # BAD INPUTS
+# The comparison must fail when a flat slack after the rebudget is negative:
+# here ob_data of u_slice_3 loses 1 ns of setup at SS in mode func.
+flat-compare-bad:
+	rm -rf $(FLAT)/compare-bad && mkdir -p $(FLAT)/compare-bad && cp $(FLAT_TABLES)/*.csv $(FLAT)/compare-bad/
+	python3 -c "import csv,sys; p='$(FLAT)/compare-bad/flat_func_ss.csv'; rows=list(csv.DictReader(open(p))); \
+	    bad=[r for r in rows if r['instance']=='u_slice_3' and r['port']=='ob_data' and r['setup_or_hold']=='setup']; \
+	    bad or sys.exit('no row to edit'); bad[0]['slack_ns']='%.4f' % (float(bad[0]['slack_ns']) - 1.0); \
+	    w=csv.DictWriter(open(p,'w',newline=''),fieldnames=rows[0].keys()); w.writeheader(); w.writerows(rows)"
+	@if python3 scripts/flat_compare.py $(FLAT_BEFORE)/iwc_slice_budget.tcl constraints/iwc_slice_budget.tcl \
+	    $(FLAT_BEFORE) $(FLAT)/compare-bad $(FLAT)/compare-bad/compare.csv > $(FLAT)/compare-bad/run.log 2>&1; then \
+	    echo "the comparison passed a negative flat slack"; exit 1; fi
+	grep "^flat: FAIL negative slack after the rebudget: ob_data flat_setup_after_ps" $(FLAT)/compare-bad/run.log
+
 # u_slice_7 alone is given an edited copy of the routed slice's SPEF. With
 # every resistance and capacitance tripled, the session must end on negative
 # slack at a port of that instance, not on a missing view or a crash. With
