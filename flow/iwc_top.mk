@@ -227,7 +227,9 @@ $(IWC_TOP_FINAL)/iwc_top.gds: $(IWC_TOP_FINAL)/iwc_top.def $(IWC_SLICE_VIEWS)/iw
 	    -rd blocks="$(IWC_SLICE_VIEWS)/iwc_slice.gds" \
 	    -rd allow_empty="fake.*" > $(IWC_TOP)/logs/gds.log 2>&1 || { tail -20 $(IWC_TOP)/logs/gds.log; exit 1; }
 
-iwc_top-final: iwc_top-finish iwc_top-eco iwc_top-gds
+# The sign-off configuration reads the committed feed points, so a final
+# build fails while they differ from the grid's.
+iwc_top-final: iwc_top-finish iwc_top-eco iwc_top-gds iwc_top-sources-check
 
 # ROUTED PICTURE
 iwc_top-routed-image: $(IWC_TOP_FINAL)/iwc_top.def
