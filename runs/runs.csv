@@ -18,3 +18,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 017,2026-12-20,e8b51a0,iwc_top,signoff,0.120,0.000,-0.0013,0,,22801,142196,whole run stopped in DRC; equiv and rtl fail on slice scan_in pins; ir 4.15% VDD 5.26% VSS; routing rules killed for memory
 018,2026-12-20,16a31ac,iwc_top,eco check,0.120,0.000,0.0065,0,,22802,142209,sign-off slack and electrical pass after the ECO; routing rule check not finished
 019,2026-12-20,522cc67,iwc_slice,signoff,0.093,0.000,0.009,0,0,4262,23857,SIGNOFF PASS against the revised budget; least setup on scan_in[0] +93 ps; inside +135 ps; power 57.0 mW; drop 0.45%
+020,2026-12-20,3650f02,iwc_top,eco,0.094,0.000,0.0095,0,0,,141536,denser grid (M5 M6 5.4 um; M7 10.8; M8 6; M9 10); slice of run 019; ECO on sign-off's extraction of this layout: 43 ends and 53 buffers; sign-off slack before the ECO +95.6 and +6.0 ps; utilization 65.6%
+021,2026-12-20,3650f02,flat,route,0.091,0.000,0.0092,,,,,flat timing after the rebudget on the layouts of runs 019 and 020; boundary worst setup +141.4 (scan_in u_slice_5) and hold +26.0 (ob_data FF); per-port before and after in runs/flat/compare.csv
