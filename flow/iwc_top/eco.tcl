@@ -117,11 +117,95 @@ foreach end $ends {
 }
 puts "eco: [llength $added] hold buffers added"
 
+# PORT BUFFERS
+# Sign-off wants a buffer or an inverter between every input port and any
+# other logic. Hold repair in the route stage can leave a port driving its
+# hold buffer and a gate side by side, so such gates get a buffer of their
+# own.
+set port_buffers 0
+foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] in {clk_core clk_reg}} continue
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    set logic {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {![regexp {^(BUF|INV)} $master] && $master ne "iwc_slice"} {
+            lappend logic $pin
+        }
+    }
+    if {[llength $logic] == 0} continue
+    lappend touched [get_full_name $net]
+    set buffer [insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -load_pins $logic \
+        -buffer_name eco_port_$port_buffers -net_name eco_port_net_$port_buffers]
+    lappend added eco_port_$port_buffers
+    lappend touched eco_port_net_$port_buffers
+    set masters [lsort -unique [lmap pin $logic {get_property [get_cells -of_objects $pin] ref_name}]]
+    puts "eco: [get_full_name $port] buffered ahead of [llength $logic] gates ($masters)"
+    incr port_buffers
+}
+puts "eco: $port_buffers port buffers added"
+
+# SLEW
+# scan_en is held by case analysis in both modes, and sign-off still judges
+# the slews of its tree, so they are checked here with scan_en free, at SS on
+# sign-off's wires. The driver of each net over the limit is sized up within
+# its family to at least twice its drive.
+proc drive {name} {
+    if {![regexp {^(BUF|INV)x(\d+)} $name -> kind strength]} {
+        return 0
+    }
+    return $strength
+}
+unset_case_analysis [get_ports scan_en]
+with_output_to_variable text { report_check_types -max_slew -violators -corner ss }
+set resized {}
+foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        error "eco: slew on $name, whose net has no single driver"
+    }
+    set cell [get_cells -of_objects $driver]
+    set inst [get_full_name $cell]
+    if {[lsearch -exact $resized $inst] >= 0} continue
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF|INV)x\d+f?_ASAP7_75t_(R|L|SL)$} $master -> kind vt]} {
+        error "eco: slew on $name, driven by $inst ($master), which is not sized here"
+    }
+    set choice ""
+    foreach lib_cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$vt] {
+        set candidate [get_property $lib_cell name]
+        if {[drive $candidate] >= 2 * [drive $master]
+            && ($choice eq "" || [drive $candidate] < [drive $choice])} {
+            set choice $candidate
+        }
+    }
+    if {$choice eq ""} {
+        error "eco: slew on $name, and $master has no size twice as strong"
+    }
+    foreach other [get_pins -of_objects $cell] {
+        set other_net [get_nets -quiet -of_objects $other]
+        if {$other_net ne ""} {
+            lappend touched [get_full_name $other_net]
+        }
+    }
+    replace_cell $cell [lindex [get_lib_cells */$choice] 0]
+    lappend resized $inst
+    puts "eco: $inst $master -> $choice for $name"
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: [llength $resized] drivers sized up for slew"
+
 # PLACEMENT
-# Only the new buffers may move, so that no routed cell has to be rerouted.
+# Only the new buffers and the resized drivers may move, so that no other
+# routed cell has to be rerouted.
 set locked {}
 foreach inst $unchanged {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized [$inst getName]] < 0} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -201,3 +285,9 @@ foreach corner {ss ff} {
     read_spef -corner $corner $final/iwc_top.spef
 }
 report_mode shift $ends
+
+# The scan_en tree with scan_en free, on the flow's own extraction, which
+# can read lower than sign-off's.
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -corner ss -max_count 20 -digits 1 > $reports/eco_scan_en_slew.rpt
+set_case_analysis 1 [get_ports scan_en]
