@@ -32,10 +32,24 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
-# The slices' supply pins are their M6 straps, which the core grid's M7
-# straps cross.
-define_pdn_grid -name slice -macro -cells iwc_slice -voltage_domains CORE
+# The slices' supply pins are their M6 straps. Over a slice the top's M7
+# straps stand in VDD and VSS pairs 1.2 um apart, every 10.8 um, with one pair
+# on the slice's centre line, because sign-off's drop analysis draws a slice's
+# current from each of its M6 straps at that line. With the core grid's
+# straps alone, the nearest one stood 3 um off the line, and those 3 um of M6
+# strap dropped about 8 mV of the 13.2 mV read at the slice.
+set slice_centre [expr {[microns [[[$block findInst u_slice_0] getMaster] getWidth]] / 2}]
+set pair_offset [expr {$slice_centre - 0.6}]
+while {$pair_offset - 10.8 > 0.5} {
+    set pair_offset [expr {$pair_offset - 10.8}]
+}
+# The halo spans the channels between stacked slices, which hold no rows. The
+# core grid's M6 and M7 pieces there put a second via array on the same
+# crossing and broke the V6 cut spacing (88 router markers).
+define_pdn_grid -name slice -macro -cells iwc_slice -voltage_domains CORE -halo {0 1.6 0 1.6}
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.656 -pitch 10.8 -offset $pair_offset
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slice -layers {M7 M8}
 
 pdngen
 
