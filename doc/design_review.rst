@@ -93,7 +93,8 @@ in the choice of victim, or costs area, timing or a flow run.
      - runs/ records 005 to 007. Run 005 overflowed 49 tracks at the spine
        foot because synthesis rebuilt the outbound lanes across the station
        borders. With the borders kept, run 007 routes with no overflow and at
-       most 33.4% of the M5 and M7 tracks.
+       most 33.4% of the M5 and M7 tracks, and so does run 020 with the
+       denser power grid.
    * - R7
      - After init, A fills way 0 and is rewritten to RRPV 0. B fills invalid
        way 1, and aging by 3 minus the largest value sends A to 3, so A is the
@@ -116,7 +117,7 @@ in the choice of victim, or costs area, timing or a flow run.
        unknown (``make xcheck``, passes, and fails on a credit count without
        reset). Every bench run, ``test=resets`` among them, on the synthesized
        and final netlists from all-ones and three random starts: the sign-off
-       gate simulation passes at both levels (runs 014 and 017).
+       gate simulation passes at both levels (runs 014, 017, 019 and 022).
        Queue overrun assertions in ``test=workload``, which pass.
    * - R9
      - The top holds about 20,000 flip-flops in port stages, station buffers,
@@ -140,7 +141,8 @@ in the choice of victim, or costs area, timing or a flow run.
        more, pins on M4, and the outer column nets crossing on M6.
      - CI floorplan check. runs/ records 003 and 004: the 112 x 179 um outline
        read 53.1% at placement, so the outline became 114.97 x 182.79 um
-       (50.7% placed). The routed slice reads 53.1% (run 014).
+       (50.7% placed). The routed slice reads 53.1% (run 014) and 52.9%
+       after the rebudget (run 019).
    * - S1
      - The head of channel 1 waits for a credit of slice 5, and its second
        entry holds a write to X. The head of channel 0 is a newer write to X,
