@@ -62,3 +62,7 @@ against +206.0 and +26.5 ps before.
 
 ``make flat-compare-bad`` lowers one setup slack of ``ob_data`` at u_slice_3
 by 1 ns in a copy of the tables, and the comparison fails on it as it must.
+
+The tables in ``runs/flat/after`` and ``runs/flat/compare.csv`` were written
+again by run 023, on the final layouts. The figures above are those of the
+layout of run 020.

@@ -20,3 +20,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 019,2026-12-20,522cc67,iwc_slice,signoff,0.093,0.000,0.009,0,0,4262,23857,SIGNOFF PASS against the revised budget; least setup on scan_in[0] +93 ps; inside +135 ps; power 57.0 mW; drop 0.45%
 020,2026-12-20,3650f02,iwc_top,eco,0.094,0.000,0.0095,0,0,,141536,denser grid (M5 M6 5.4 um; M7 10.8; M8 6; M9 10); slice of run 019; ECO on sign-off's extraction of this layout: 43 ends and 53 buffers; sign-off slack before the ECO +95.6 and +6.0 ps; utilization 65.6%
 021,2026-12-20,3650f02,flat,route,0.091,0.000,0.0092,,,,,flat timing after the rebudget on the layouts of runs 019 and 020; boundary worst setup +141.4 (scan_in u_slice_5) and hold +26.0 (ob_data FF); per-port before and after in runs/flat/compare.csv
+022,2026-12-20,3650f02,iwc_top,signoff,0.096,0.000,0.0129,0,0,22787,141536,first complete whole run (119 min); 24 passed; electrical (scan_en slew and one port) sdc (scan ports) routing (stale row) and record failed; ir 1.65% VDD 1.88% VSS; DRC 605 windows clean
+023,2026-12-20,e050c84,iwc_top,eco,0.104,0.000,0.0078,0,0,,137866,M7 pairs on the slices' centre lines with a 1.6 um halo; ECO of 15 hold buffers; flat timing on the final layouts: boundary worst setup +162.8 (scan_in u_slice_2) and hold +25.3 (ob_data)
