@@ -8,69 +8,60 @@ are drained to memory instead of the LLC. The design is built in ASAP7 at
 850 MHz as one hardened slice (`iwc_slice`, placed eight times) and a top
 (`iwc_top`) that holds the spine and the fabric interface.
 
-![Routed slice, run 008](doc/figures/iwc_slice_routed.png)
+![Routed slice, run 019](doc/figures/iwc_slice_routed.png)
 
-The routed slice (run 008, 114.97 x 182.79 um): the four data macros on the
+The routed slice (run 019, 114.97 x 182.79 um): the four data macros on the
 east edge, the tag macros in a column in the logic, and every signal pin on
-M4 on the west edge, which faces the spine. The routed top is in
-`doc/figures/iwc_top_routed.png` (run 012).
+M4 on the west edge, which faces the spine. The routed top of run 023 is in
+`doc/figures/iwc_top_routed.png`.
 
 ## Targets and results
 
-Figures come from the runs named, up to commit `dda29fa`, each recorded in
+Figures come from the runs named, up to commit `88d3ceb`, each recorded in
 `runs/` with a row in `runs/runs.csv`. Figures that rest on the abstract SRAM
 views (typical-only Liberty, no layout) are estimates.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 850 MHz, setup at SS, slice | +221 ps, extracted, signed off | run 014 |
-| Core clock 850 MHz, setup at SS, top | +120 ps, extracted | runs 015, 017 |
-| Hold at FF, slice / top | +7.9 ps / -1.3 ps before the ECO stage, met after it | runs 014, 016, 017, 018 |
-| Flat timing, every slice boundary path in all eight contexts | all positive: least setup +206 ps (SS), least hold +26.5 ps (FF) | run 013 |
+| Core clock 850 MHz, setup at SS, slice | +93 ps, extracted, signed off | run 019 |
+| Core clock 850 MHz, setup at SS, top | +104 ps, extracted | run 024 |
+| Hold at FF, slice / top | +8.9 ps / +10.0 ps, after the ECO stage | runs 019, 024 |
+| Flat timing, every slice boundary path in all eight contexts | all positive: least setup +162.8 ps (SS), least hold +25.3 ps (FF) | run 023 |
+| One rebudget from the first flat run, per-port slack before and after | made; slice re-closed and signed off; `runs/flat/compare.csv` | runs 013, 019, 023 |
 | Two lines per cycle sustained (2,000 per 1,000 cycles) | 2,001 | bench `test=workload` |
 | One line per cycle with every drain to the LLC | 1,001 | bench `test=llc_only` |
 | Half a line per cycle into one slice | 500 in every slice | bench `test=one_slice` |
 | Inbound port to decision, at most 8 cycles at the farthest pair | 5 cycles at every slice | `make latency` |
 | Counter update with same-entry forwarding, one cycle | one update per cycle, back-to-back on one counter | bench `test=feedback` |
-| Slice utilization 53% | 53.1%, routed | run 014 |
-| Channels between stacked slices at most 10 um | 2.97 um | run 005 |
-| SLVT at most 32% of cells per level | slice 0.4%, top 19.1%, routed | `make targets-slice targets-top` |
-| Static IR drop within 2.5% per rail (slice 1.0%, top 1.5%) | slice 0.45%; top 4.15% VDD and 5.26% VSS (open) (estimates) | runs 014, 017 |
-| Spine tracks, no overflow (design review R6) | 0 overflow, at most 33.4% of M5 and M7 at placement | run 007 |
-| Slice size, estimated 22,000 cells | 16,861 synthesized, 24,010 placed with tree and hold buffers | run 014 |
+| Slice utilization 53% | 52.9%, routed | run 019 |
+| Channels between stacked slices at most 10 um | 2.97 um | run 023 |
+| SLVT at most 32% of cells per level | slice 0.3%, top 17.7%, routed | runs 019, 023 |
+| Static IR drop within 2.5% per rail (slice 1.0%, top 1.5%) | slice 0.45%; top 1.21% VDD and 1.54% (open) VSS (estimates) | runs 019, 024 |
+| Spine tracks, no overflow (design review R6) | 0 overflow, at most 33.4% of M5 and M7 | run 023 |
+| Slice size, estimated 22,000 cells | 16,805 synthesized, 23,857 placed with tree and hold buffers | run 019 |
 | Top size, estimated 17,000 cells | 89,825 synthesized (open) | `signoff/pending` |
-| Mutants (sign-off bars 85% and 70%) | slice 90% and 95%, top 97% and 100% | run 014, CI |
+| Mutants (sign-off bars 85% and 70%) | slice 90% and 95%, top 97% and 100% | runs 019, 024, CI |
 | Coverage (90% of lines and branches) | slice 100% and 100%, top 100% and 99.7% | CI |
 
 ## Status
 
 The slice is signed off: the whole sign-off run gives SIGNOFF PASS in both
-modes at SS, TT and FF (run 014). The top is not signed off. Its whole run
-(run 017, on the layout before the hold ECO) leaves these open, each listed
-with its figure in `signoff/pending`:
+modes at SS, TT and FF against the revised budget (run 019). The top is not
+signed off. Its whole run on the final layout (run 024) gives SIGNOFF OPEN:
+27 checks pass, DRC, the router's rule check, electrical, equivalence and
+slack among them, and two stay open, each listed with its figure in
+`signoff/pending`:
 
 * size: 89,825 synthesized cells against the 51,000 that the locked limit
   allows. The locked planned sizes of both levels are twice the
   specification's estimates, which is listed too.
-* equiv and rtl: the 16 slice scan inputs that the top's scan stitching
-  connects count as differences, because the check compares a block's pins
-  and cannot exempt them (a fault of the sign-off command; the top's scan
-  shift simulation stands in).
-* slack: one hold end was 1.3 ps short at FF in run 017. The ECO stage
-  (run 016) fixes it, and on the layout after the ECO sign-off's slack and
-  electrical checks pass in every mode and corner (run 018); no whole run has
-  judged that layout yet.
-* routing: the router's rule check was killed for lack of memory while two
-  sign-off runs ran at once.
-* ir: static drop of 4.15% on VDD and 5.26% on VSS against the top's 1.5%.
-  The grid over the slices needs more connections to their M6 straps.
-* Not judged at the top: drc, clocks, sdc, constrained, exceptions, levels,
-  goals and record. The whole run was stopped in DRC after 114 of its 605
-  windows, which would have taken about three hours more.
-* The one rebudget: the first flat run (run 013, on the layout of run 012)
-  gives each port's slack in all eight contexts, and
-  `runs/flat/rebudget.csv` holds the proposed split, but the budget has not
-  been changed and the slice has not been re-closed against it.
+* ir: the static drop on VSS is 1.54% (10.7 mV at u_slice_5) against the
+  top's 1.5%; VDD passes at 1.21%. Sign-off's analysis draws each slice's
+  current at the slice's centre line, where the top now has a pair of M7
+  straps. Wider pair straps or wider M8 straps are the next step.
+
+The power grid feed points are our assumption of a bump array (40 um, VDD and
+VSS alternating) until chip integration gives a bump map.
 
 Closed:
 
@@ -80,10 +71,15 @@ Closed:
   variant caught).
 * RTL of both levels at full size, and the self-checking testbench: twelve
   runs pass; coverage and mutants pass at both levels and run in CI.
-* Both levels through scan, clock tree, routing and GDS; the slice's hand-off
-  views; flat timing across both levels in all eight contexts, every slice
-  boundary path positive (run 013). Its per-port slack table is the "before"
-  of the one rebudget, which has not been made yet.
+* Both levels through scan, clock tree, routing and GDS, with a scripted ECO
+  stage at the top that reads sign-off's extraction of the finished layout;
+  the slice's hand-off views, each corner written in a session of its own.
+* The one rebudget: the first flat run (run 013) gave each port's slack in
+  all eight contexts; the budget was revised once, splitting each port's flat
+  slack evenly between the two sides (`runs/flat/rebudget.csv`); the slice was
+  closed against it and signed off (run 019); flat timing on the final
+  layouts keeps every boundary path positive (run 023), with per-port slack
+  before and after in `runs/flat/compare.csv`.
 * The project's own checks: scan shift simulation through every chain of both
   levels, the four-state reset check, the decision latency, the floorplan
   rules of both levels, utilization, channels and SLVT share.
@@ -95,17 +91,22 @@ Known weaknesses, found by the runs or by reasoning:
 
 * The LLC and memory readys reach the output queue's load enable and the
   drain scheduler's credits through logic, where the plan has every fabric
-  port go straight to a register. Timing meets with +120 ps at SS.
+  port go straight to a register. Timing meets at SS.
 * Five mutants survive that no port can show: idle tag RAM reads, an init
   sweep that rewrites invalid entries, a clock-gate clock inverted on one
   queue entry, a beat sent during reset, and a steering register that is
   wrong for one edge inside reset.
-* The slice's hold slack is +7.9 ps at FF alone and in flat timing; the top's
-  port reference register differed by 22.7 ps between the flow and sign-off
-  until the ECO stage read sign-off's parasitics.
+* Hold margins are thin: +8.9 ps at FF in the slice alone and +9.2 ps inside
+  the slices in flat timing.
+* `scan_en` is held by case analysis in both modes, so the flow's own checks
+  do not see its tree's slews. The ECO stage checks them on sign-off's
+  extraction; the flow's own extraction reads 295.6 ps at worst against
+  320 ps.
+* Sign-off's drop analysis draws each slice's current from its M6 straps at
+  the slice's centre line, so the top grid is laid out around that line. The
+  slice's own drop (0.45%) is judged with the slice fed over all its straps.
 * The SRAMs have no layout and typical-only views, so their timing, power and
   drop are estimates.
-
 
 ## Layout of the repository
 
