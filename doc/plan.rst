@@ -571,8 +571,10 @@ Power
 -----
 
 The top grid has rails on M1 and M2 and straps on M5 to M9. M5 and M6 straps
-stand every 5.4 um and M7 straps every 10.8 um (0.544 um wide), and the M7
-straps cross the M6 straps of the slices, which are the slices' supply pins.
+stand every 5.4 um and M7 straps every 10.8 um (0.544 um wide). Over each
+slice the M7 straps stand in VDD and VSS pairs 1.2 um apart, every 10.8 um,
+with one pair on the slice's centre line, and cross the M6 straps that are the
+slice's supply pins.
 M8 straps stand every 6 um, 1.6 um wide at the wide-metal spacing of 1 um, and
 M9 straps every 10 um. Neither carries signals. The grid is fed at points on M9
 that stand for the bump field above the partition: bumps on a 40 um array, VDD
@@ -587,7 +589,7 @@ M8 and M9 every 20 um. It dropped 4.15% on VDD and 5.26% on VSS, in the lowest
 rows of the south region, which draw about 1 uW/um2, and at each slice. In
 sign-off's analysis a slice's current enters each of its M6 straps at the
 slice's centre line, so the top's M7 and M8 straps nearest that line carry it
-all.
+all. With the grid above, the drop is 1.21% on VDD and 1.54% on VSS (run 024).
 
 The static drop limit of 2.5% per rail is split between the levels, since
 their drops add. The slice gets 1.0% (6.3 mV at 0.63 V) and the top 1.5%
