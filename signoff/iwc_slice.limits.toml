@@ -26,3 +26,8 @@ uncertainty_ns = [0.008, 0.035]
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_32x46 = 0.6
 macro_mw.fakeregfile_128x64 = 1.0
+
+[[goal]]
+figure = "die_area_um2"              # the outline that 53% utilization gives, 114.966 x 182.790 um, fixed at RTL freeze
+min = 20800
+max = 21250

@@ -1,7 +1,8 @@
 # Ronaldsay-IWC top: the specification's limits for the top level with eight hardened slices
 kind = "block"
 kit = "asap7"
-cells = 34000                      # twice the top estimate of 17,000 cells as placed
+cells = 90000                      # planned size, corrected from the first synthesis of the top as specified
+                                   # (88,113 cells, 33,612 flip-flops) against the first estimate of 17,000
 
 [limits]
 ir_drop_pct = 1.5                  # the top's share of the 2.5% static drop per rail
