@@ -9,11 +9,13 @@ include flow/iwc_top.mk
 include tests/tests.mk
 include tests/checks.mk
 include tests/flat.mk
+include flow/handoff.mk
 
 LEVELS := iwc_slice iwc_top
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: help ci function early model signoff
 
@@ -23,6 +25,7 @@ help:
 	@echo "make early     constraints and taps of both levels before routing"
 	@echo "make model     the protocol models (outside CI)"
 	@echo "make signoff   every level rebuilt to GDS and signed off (outside CI)"
+	@echo "make handoff   both levels' views, layouts, budget, pin orders and flat timing in build/handoff, from make signoff's files"
 
 # FUNCTION
 # Each level runs the same bench; the slice is tested where it stands.
@@ -54,11 +57,11 @@ SIGNOFF_ROUTED := SCAN_SLICE_NETLIST=$(IWC_SLICE)/final/iwc_slice.v \
 
 signoff:
 	$(MAKE) iwc_slice-final
-	$(SIGNOFF) run signoff/iwc_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/iwc_slice
+	$(SIGNOFF) run signoff/iwc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/iwc_slice
 	$(MAKE) iwc_top-final
-	$(SIGNOFF) run signoff/iwc_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/iwc_top
+	$(SIGNOFF) run signoff/iwc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/iwc_top
 	$(MAKE) $(SIGNOFF_ROUTED) scan-sim-slice scan-sim-top targets-slice targets-top \
-	    flat-timing latency xcheck iwc_top-check
+	    flat-timing latency xcheck iwc_slice-check iwc_top-check
 
 # CONTINUOUS INTEGRATION
 ci: function iwc_slice-place iwc_slice-check iwc_slice-check-bad iwc_slice-equiv iwc_slice-equiv-bad early latency latency-bad xcheck xcheck-bad scan-sim-slice scan-sim-slice-bad

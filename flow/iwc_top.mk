@@ -230,7 +230,7 @@ $(IWC_TOP_FINAL)/iwc_top.gds: $(IWC_TOP_FINAL)/iwc_top.def $(IWC_SLICE_VIEWS)/iw
 
 # The sign-off configuration reads the committed feed points, so a final
 # build fails while they differ from the grid's.
-iwc_top-final: iwc_top-finish iwc_top-eco iwc_top-gds iwc_top-sources-check
+iwc_top-final: iwc_top-finish iwc_top-eco iwc_top-gds iwc_top-sources-check iwc_top-views
 
 # ROUTED PICTURE
 iwc_top-routed-image: $(IWC_TOP_FINAL)/iwc_top.def
@@ -276,3 +276,29 @@ iwc_top-image: $(IWC_TOP)/4_place.def
 
 iwc_top-clean:
 	rm -rf $(IWC_TOP)/[0-9]_* $(IWC_TOP)/reports $(IWC_TOP)/logs $(IWC_TOP)/cases
+
+# VIEWS
+# The abstract LEF and one timing view a corner from the routed, extracted
+# top, each corner in a session of its own, as for the slice. The views are
+# written beside the final files. IWC_TOP_VIEWS_IN and IWC_TOP_VIEWS_OUT point
+# them elsewhere, such as a kept copy of the final files.
+IWC_TOP_VIEWS_IN ?= $(IWC_TOP_FINAL)
+IWC_TOP_VIEWS_OUT ?= $(IWC_TOP_FINAL)
+IWC_TOP_VIEWS_LOGS ?= $(IWC_TOP)/logs
+IWC_TOP_VIEWS_STAMP ?= $(IWC_TOP_STAMPS)/views.md5
+IWC_TOP_VIEWS_FILES = $(IWC_TOP_VIEWS_OUT)/iwc_top.lef \
+    $(foreach corner,SS TT FF,$(IWC_TOP_VIEWS_OUT)/iwc_top_$(corner).lib)
+IWC_TOP_VIEWS_BLOCK_LIBS = $(foreach corner,SS TT FF,$(IWC_SLICE_VIEWS)/iwc_slice_$(corner).lib)
+.PHONY: iwc_top-views
+iwc_top-views: $(IWC_TOP_VIEWS_FILES)
+$(IWC_TOP_VIEWS_STAMP): flow/iwc_top/views.tcl $(IWC_TOP_SDC) FORCE
+	@$(content_stamp)
+$(IWC_TOP_VIEWS_FILES) &: $(IWC_TOP_VIEWS_IN)/iwc_top.odb $(IWC_TOP_VIEWS_IN)/iwc_top.spef \
+        $(IWC_TOP_VIEWS_BLOCK_LIBS) $(IWC_TOP_VIEWS_STAMP)
+	mkdir -p $(IWC_TOP_VIEWS_LOGS)
+	for corner in SS TT FF; do \
+	    INPUT_DB=$(IWC_TOP_VIEWS_IN)/iwc_top.odb SPEF=$(IWC_TOP_VIEWS_IN)/iwc_top.spef SDC_FILE=$(IWC_TOP_SDC) \
+	        CORNER=$$corner BLOCK_LIB=$(IWC_SLICE_VIEWS)/iwc_slice_$$corner.lib VIEWS_DIR=$(IWC_TOP_VIEWS_OUT) \
+	        $(PNR) flow/iwc_top/views.tcl > $(IWC_TOP_VIEWS_LOGS)/views_$$corner.log 2>&1 \
+	        || { tail -30 $(IWC_TOP_VIEWS_LOGS)/views_$$corner.log; exit 1; }; \
+	done
