@@ -69,6 +69,15 @@ We use the usual rules on every fabric port:
   after it. ``in0_ready`` and ``in1_ready`` are also 0 while a flush is in
   progress (see `Flush`_).
 
+``llc_ready`` and ``mem_ready`` are not registered at the port. Each reaches
+its output queue and the drain scheduler in the cycle of the transfer,
+through up to 18 cells, at most 7 of them gates other than buffers and
+inverters. Against their 470 ps of input delay they keep +111.0 ps
+(``mem_ready``) and +124.1 ps (``llc_ready``) of setup at SS, and +19.8 ps and
++18.0 ps of hold at FF against 0 ps, on the final layout of run 023. The
+reason is given in "Ronaldsay-IWC specification", section "Drain port
+readys".
+
 Slice hash and line fields
 --------------------------
 
@@ -297,42 +306,42 @@ The slice ``iwc_slice`` is hardened once and placed eight times. Each data port
 is registered inside the slice, and the top registers it again at the slice's
 station, so every slice sees the same one-register boundary.
 
-================== ===== === =================================================
-Port               Width Dir Function
-================== ===== === =================================================
-``clk_core``       1     in  core clock
-``rst_core_n``     1     in  core reset, already synchronized at the top
-``scan_en``        1     in  scan shift enable
-``scan_in``        2     in  scan chain inputs
-``scan_out``       2     out scan chain outputs
-``ib_valid``       1     in  an inbound beat is on ``ib_data``
-``ib_beat``        1     in  0 for the first beat of a line, 1 for the second
-``ib_data``        256   in  beat data; beat 0 is line bits 255:0
-``ib_addr``        37    in  line address bits 39:3, with both beats
-``ib_sig``         11    in  signature, with both beats
-``ib_credit``      1     out pulse: one input queue line freed
-``ob_req``         2     out pulse: one line drained for port 0 (LLC) or 1
-                             (memory)
-``ob_gnt``         2     in  pulse, one-hot: send the oldest line for that port
-``ob_valid``       1     out an outbound beat is on ``ob_data``
-``ob_beat``        1     out 0 for the first beat, 1 for the second
-``ob_port``        1     out the port of the line: 0 LLC, 1 memory
-``ob_data``        256   out beat data
-``ob_addr``        37    out line address bits 39:3
-``ob_sig``         11    out stored signature
-``ob_accept``      2     in  pulse: the oldest line of this slice sent to that
-                             port has been accepted there
-``fb_valid``       1     in  a feedback record for this slice
-``fb_sig``         11    in  its signature
-``fb_used``        1     in  1 consumed, 0 evicted unused
-``fb_credit``      1     out pulse: one feedback queue entry freed
-``cfg_predict_en`` 1     in  static
-``cfg_dead_thresh`` 4    in  static
-``cfg_flush``      1     in  pulse: start the flush sweep
-``st_init_busy``   1     out 1 from reset until the init sweep is done
-``st_flush_done``  1     out pulse: the sweep is done and every line that it
-                             drained has been accepted
-================== ===== === =================================================
+=================== ===== === =================================================
+Port                Width Dir Function
+=================== ===== === =================================================
+``clk_core``        1     in  core clock
+``rst_core_n``      1     in  core reset, already synchronized at the top
+``scan_en``         1     in  scan shift enable
+``scan_in``         2     in  scan chain inputs
+``scan_out``        2     out scan chain outputs
+``ib_valid``        1     in  an inbound beat is on ``ib_data``
+``ib_beat``         1     in  0 for the first beat of a line, 1 for the second
+``ib_data``         256   in  beat data; beat 0 is line bits 255:0
+``ib_addr``         37    in  line address bits 39:3, with both beats
+``ib_sig``          11    in  signature, with both beats
+``ib_credit``       1     out pulse: one input queue line freed
+``ob_req``          2     out pulse: one line drained for port 0 (LLC) or 1
+                              (memory)
+``ob_gnt``          2     in  pulse, one-hot: send the oldest line for that port
+``ob_valid``        1     out an outbound beat is on ``ob_data``
+``ob_beat``         1     out 0 for the first beat, 1 for the second
+``ob_port``         1     out the port of the line: 0 LLC, 1 memory
+``ob_data``         256   out beat data
+``ob_addr``         37    out line address bits 39:3
+``ob_sig``          11    out stored signature
+``ob_accept``       2     in  pulse: the oldest line of this slice sent to that
+                              port has been accepted there
+``fb_valid``        1     in  a feedback record for this slice
+``fb_sig``          11    in  its signature
+``fb_used``         1     in  1 consumed, 0 evicted unused
+``fb_credit``       1     out pulse: one feedback queue entry freed
+``cfg_predict_en``  1     in  static
+``cfg_dead_thresh`` 4     in  static
+``cfg_flush``       1     in  pulse: start the flush sweep
+``st_init_busy``    1     out 1 from reset until the init sweep is done
+``st_flush_done``   1     out pulse: the sweep is done and every line that it
+                              drained has been accepted
+=================== ===== === =================================================
 
 Slice transfer rules:
 
@@ -350,6 +359,9 @@ Slice transfer rules:
   the top's port has taken it.
 * ``cfg_flush`` is sent only when the slice's input queue is empty and every
   credit has returned. ``st_flush_done`` follows it exactly once.
+* From the first rising edge at which ``rst_core_n`` is low until it rises,
+  ``ib_credit``, ``ob_req``, ``ob_valid``, ``fb_credit`` and ``st_flush_done``
+  are 0 and ``st_init_busy`` is 1.
 
 Pin order
 ---------

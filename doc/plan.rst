@@ -158,6 +158,49 @@ leave only while neither entry of the other channel holds an older write to the
 same line. The check compares ``a[39:0]`` and keeps an age order over all four
 entries, with channel 0 older for handshakes in the same cycle.
 
+Drain port readys
+~~~~~~~~~~~~~~~~~
+
+``llc_ready`` and ``mem_ready`` are an exception to registered fabric ports.
+Each output queue reloads its port register in the cycle in which the port
+takes its line, and the scheduler counts the freed queue line at the edge of
+that transfer. So each ready passes through logic into the queue's load
+enable, clock gates, read pointer and ``port_valid``, and through the
+acceptance into the scheduler's credit count and eligible slices. The path
+shows in the top's timing from its first placement (run 007), and was listed
+as a finding after RTL freeze.
+
+We keep the path. A change after the freeze would need the function checks,
+the throughput runs and the latency check again, and the path meets timing
+with the margins below. A registered ready would also count the freed line a
+cycle later, and the 8-line queue covers the grant round trip with nothing to
+spare (see `Credit loops`_).
+
+The figures come from the final top of run 023 with its own extraction, the
+slice views of run 019 and the functional constraints (470 ps of input delay
+from the mean clock arrival, and 0 ps for hold). Cells are counted from the
+port to the register, the input buffer, the hold buffer and the repair's
+inverters included.
+
+============= ===== ====== ============================================ ===== ==========
+Port          Check Corner Endpoint                                     Cells Slack (ps)
+============= ===== ====== ============================================ ===== ==========
+``mem_ready`` setup SS     ``u_scheduler.eligible_mem[3]``              16    +111.0
+``llc_ready`` setup SS     enable of the clock gate of ``u_queue_llc``  8     +124.1
+                           entry 2
+``llc_ready`` hold  FF     ``u_scheduler.credit_llc[1]``                7     +18.0
+``mem_ready`` hold  FF     ``u_scheduler.credit_mem[1]``                7     +19.8
+============= ===== ====== ============================================ ===== ==========
+
+The deepest path has 18 cells, 6 of them gates other than buffers and
+inverters (``llc_ready`` to ``u_scheduler.eligible_llc[2]``, +140.1 ps at SS),
+and no path has more than 7 such gates. The data and signature inputs, which
+reach their port registers through buffers alone, keep +213.0 ps or more at
+SS. The inbound and feedback valids and the address bits that the slice hash
+reads also pass two to five gates on the way into their port stage, with at
+least +139.0 ps of setup and +6.9 ps of hold. Their figures are in
+"Ronaldsay-IWC integration notes", section "Fabric and register ports".
+
 Steering
 ~~~~~~~~
 
@@ -580,20 +623,53 @@ M9 straps every 10 um. Neither carries signals. The grid is fed at points on M9
 that stand for the bump field above the partition: bumps on a 40 um array, VDD
 and VSS alternating along each row and offset by one bump from row to row, so
 each net has a bump every 80 um along a row, with three feed points on each M9
-strap of the bump's net under its 16 um pad. That array is our assumption
-until chip integration gives a bump map; the points are written by the power
-grid stage and read by the sign-off configuration.
+strap of the bump's net under its 16 um pad. The M9 straps are offset so that
+each bump centre lies 2.5 um from a strap of each net, and every bump, VDD or
+VSS, lands on two straps of its own net (570 VDD and 564 VSS points). That
+array is our assumption until chip integration gives a bump map; the points
+are written by the power grid stage and read by the sign-off configuration.
 
 The first top grid had M5 and M6 straps every 10.8 um, M7 every 21.6 um, and
 M8 and M9 every 20 um. It dropped 4.15% on VDD and 5.26% on VSS, in the lowest
 rows of the south region, which draw about 1 uW/um2, and at each slice. In
 sign-off's analysis a slice's current enters each of its M6 straps at the
 slice's centre line, so the top's M7 and M8 straps nearest that line carry it
-all. With the grid above, the drop is 1.21% on VDD and 1.54% on VSS (run 024).
+all. The denser grid with the M7 pairs dropped 1.21% on VDD and 1.54% on VSS
+(run 024). There a VSS strap lay under each bump centre, so a VSS bump fed one
+strap and a VDD bump two. With the straps moved, the drop is 1.20% on VDD and
+1.28% on VSS (run 027).
 
 The static drop limit of 2.5% per rail is split between the levels, since
-their drops add. The slice gets 1.0% (6.3 mV at 0.63 V) and the top 1.5%
-(9.45 mV).
+their drops add. The slice gets 1.0% (7.0 mV of the 0.7 V that sign-off's
+analysis uses) and the top 1.5% (10.5 mV).
+
+Drop at a slice
+~~~~~~~~~~~~~~~
+
+A slice draws 57.0 mW at TT (run 019), 81.4 mA at 0.7 V. We take its current
+into the top's grid layer by layer, with the sheet resistances of the
+extraction rules (about 0.38 ohm/sq on M6, 0.40 on M7, 0.34 on M8 and 0.36 on
+M9):
+
+* M6. Each of the slice's 42 straps of a net carries 1.9 mA from the centre
+  line to the pair strap of its net, 0.6 um away on a 0.288 um strap, so
+  about 1.5 mV.
+* M7. The pair strap (0.544 um, 0.74 ohm/um) takes the current of each M6
+  crossing (every 4.32 um) to the nearest M8 strap of its net (every 6 um),
+  at most 3 um away, so 1.5 to 3 mV.
+* M8 and M9. Across the slice the two layers act as one sheet of about
+  1.3 ohm/sq along x and 2.2 ohm/sq along y, 1.7 ohm/sq on average. Each
+  bump of a net serves 3,200 um2, 12.4 mA of the slice's current, over a disc
+  of 32 um radius. With a uniform load the drop from the feed to the rim is
+  I R_s / 2 pi (ln(r/r_0) - 1/2). A bump on one strap (r_0 of about 4 um)
+  gives 5.2 mV, and a bump on two straps 5 um apart (r_0 of about 6 um)
+  3.9 mV.
+
+That is 8.2 to 9.7 mV with one strap a bump and 6.9 to 8.4 mV with two. The
+runs read 10.7 mV on VSS with one strap a bump (run 024), and 8.4 mV on VDD
+and 8.9 mV on VSS with two (run 027). In run 027 the largest current in one
+segment of VSS is 3.5 mA on M6, 2.2 mA on M7, 4.0 mA on M8 and 4.7 mA on M9,
+against 5.1 mA on M8 and 6.1 mA on M9 in run 024.
 
 Macro power is taken as 3.0 mW per data macro, 0.6 mW per tag macro and 1.0 mW
 for the counter macro, which gives 17.8 mW per slice and 142 mW for the eight
@@ -634,6 +710,18 @@ uncertainty is 35 ps and hold 8 ps, with 5% OCV on cells and nets and 10% on
 the typical-only SRAM views. The RAM inputs need about 50 ps of hold at every
 corner (estimate), so room is left for hold buffers on about 1,100 of them in
 each slice.
+
+Hold is repaired at FF toward a margin of 10 ps in the slice and 20 ps at the
+top (``HOLD_MARGIN`` of each level's flow settings). The top takes more
+because sign-off's extraction read hold on fabric and scan inputs up to 13 ps
+below the flow's own, and its ECO stage buffers the ends behind input ports
+up to 28 ps on sign-off's extraction. What is left is small, +8.9 ps in the
+slice at FF (run 019) and +9.2 ps inside the slices in flat timing (run 023).
+We take it as enough. It comes on top of the 8 ps of hold uncertainty in the
+locked limits and the 5% early derate, both of which are already in the
+check. Both ends of a hold path inside a slice hang on the slice's own tree,
+so the top's clock moves them alike, and flat timing lost nothing there
+against the slice alone (+7.8 ps in its own session).
 
 Size
 ----

@@ -89,9 +89,10 @@ from a report, a review or a failing test.
 
 Known weaknesses, found by the runs or by reasoning:
 
-* The LLC and memory readys reach the output queue's load enable and the
-  drain scheduler's credits through logic, where the plan has every fabric
-  port go straight to a register. Timing meets at SS.
+* The LLC and memory readys reach the output queues and the drain scheduler
+  through logic, kept as a stated exception to the registered fabric ports
+  with +111.0 ps of setup at SS and +18.0 ps of hold at FF on the layout of
+  run 023 ("Ronaldsay-IWC specification", section "Drain port readys").
 * Five mutants survive that no port can show: idle tag RAM reads, an init
   sweep that rewrites invalid entries, a clock-gate clock inverted on one
   queue entry, a beat sent during reset, and a steering register that is
