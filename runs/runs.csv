@@ -23,5 +23,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 022,2026-12-20,3650f02,iwc_top,signoff,0.096,0.000,0.0129,0,0,22787,141536,first complete whole run (119 min); 24 passed; electrical (scan_en slew and one port) sdc (scan ports) routing (stale row) and record failed; ir 1.65% VDD 1.88% VSS; DRC 605 windows clean
 023,2026-12-20,e050c84,iwc_top,eco,0.104,0.000,0.0078,0,0,,137866,M7 pairs on the slices' centre lines with a 1.6 um halo; ECO of 15 hold buffers; flat timing on the final layouts: boundary worst setup +162.8 (scan_in u_slice_2) and hold +25.3 (ob_data)
 024,2026-12-21,ea18692,iwc_top,signoff,0.104,0.000,0.0100,0,0,22484,137866,whole run (111 min) SIGNOFF OPEN: 27 passed; open size and ir (VSS 1.54% at u_slice_5; VDD 1.21%); electrical sdc routing and DRC of 605 windows pass; power 516.9 mW
+025,2026-12-21,0cbdcec-dirty,both,mutants,,,,,,,,bench gains a second slice driven at its pins that must keep its outputs quiet in reset; slice control mutants 95% to 100% (107 caught); slice all 90% and top 96.7% and 100% unchanged; four survivors no port shows
 026,2026-12-21,0cbdcec-dirty,both,handoff,,,,,,,,hand-off of both levels and the top's abstract and Liberty views from the layouts of runs 019 and 023; hand-off check 11 of 11; 24 port arcs of the top's views within 1 ps of flat timing (tolerance 5 ps)
 027,2026-12-21,d209f33-dirty,iwc_top,ir,0.120,0.000,0.0065,0,,,,M9 straps moved 2.5 um so every bump feeds two straps of its net (564 VSS points for 282); drop 1.20% VDD and 1.28% VSS (was 1.54%); sign-off slack before the ECO of 33 hold buffers

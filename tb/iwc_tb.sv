@@ -358,6 +358,109 @@ module iwc_tb;
     fb_data = fb_data_next;
   end
 
+  // SLICE ALONE
+  // A second copy of the slice, driven by the bench alone, shows the slice's own
+  // outputs in reset, which no top port shows. Nothing is sent to it, so every
+  // output but st_init_busy stays 0 once its reset has acted. It is reset from
+  // power-up and again in mid-sweep, and its clock stops when the check is done.
+  localparam int LONE_SWEEP_ROWS = 128;
+  localparam int LONE_SWEEP_LIMIT = 150;
+
+  logic         lone_clock_on = 1'b1;
+  logic         lone_rst_n = 1'b0;
+  wire          lone_clk = clk_core & lone_clock_on;
+  wire          lone_ib_credit;
+  wire [1:0]    lone_ob_req;
+  wire          lone_ob_valid;
+  wire          lone_ob_beat;
+  wire          lone_ob_port;
+  wire [255:0]  lone_ob_data;
+  wire [36:0]   lone_ob_addr;
+  wire [10:0]   lone_ob_sig;
+  wire          lone_fb_credit;
+  wire          lone_st_init_busy;
+  wire          lone_st_flush_done;
+  wire [1:0]    lone_scan_out;
+
+  iwc_slice lone_slice (
+    .clk_core        (lone_clk),
+    .rst_core_n      (lone_rst_n),
+    .scan_en         (1'b0),
+    .scan_in         (2'b00),
+    .scan_out        (lone_scan_out),
+    .ib_valid        (1'b0),
+    .ib_beat         (1'b0),
+    .ib_data         (256'd0),
+    .ib_addr         (37'd0),
+    .ib_sig          (11'd0),
+    .ib_credit       (lone_ib_credit),
+    .ob_req          (lone_ob_req),
+    .ob_gnt          (2'b00),
+    .ob_valid        (lone_ob_valid),
+    .ob_beat         (lone_ob_beat),
+    .ob_port         (lone_ob_port),
+    .ob_data         (lone_ob_data),
+    .ob_addr         (lone_ob_addr),
+    .ob_sig          (lone_ob_sig),
+    .ob_accept       (2'b00),
+    .fb_valid        (1'b0),
+    .fb_sig          (11'd0),
+    .fb_used         (1'b0),
+    .fb_credit       (lone_fb_credit),
+    .cfg_predict_en  (1'b1),
+    .cfg_dead_thresh (4'd8),
+    .cfg_flush       (1'b0),
+    .st_init_busy    (lone_st_init_busy),
+    .st_flush_done   (lone_st_flush_done)
+  );
+
+  int lone_high_edges = 0;   // since its reset ended
+  bit lone_reset_acted = 1'b0;
+  bit lone_done = 1'b0;
+
+  always @(posedge lone_clk) begin
+    if (!lone_rst_n) begin
+      lone_high_edges = 0;
+      lone_reset_acted = 1'b1;
+    end else begin
+      lone_high_edges++;
+    end
+  end
+
+  // Outputs are judged mid-cycle, after the edge that set them.
+  always @(negedge clk_core) begin
+    if (lone_clock_on && lone_reset_acted) begin
+      if (lone_ib_credit || lone_ob_req != 2'b00 || lone_ob_valid || lone_fb_credit || lone_st_flush_done)
+        fail($sformatf("a slice with no traffic drives ib_credit %b ob_req %b ob_valid %b fb_credit %b st_flush_done %b %s",
+                       lone_ib_credit, lone_ob_req, lone_ob_valid, lone_fb_credit, lone_st_flush_done,
+                       lone_rst_n ? $sformatf("%0d cycles after its reset", lone_high_edges) : "in its reset"));
+      if (!lone_rst_n && !lone_st_init_busy)
+        fail("slice st_init_busy is 0 in its reset");
+      if (lone_rst_n && !lone_st_init_busy && lone_high_edges < LONE_SWEEP_ROWS)
+        fail($sformatf("slice st_init_busy fell %0d cycles after its reset, before the %0d-row init sweep could end",
+                       lone_high_edges, LONE_SWEEP_ROWS));
+    end
+  end
+
+  initial begin
+    repeat (4) @(posedge clk_core);
+    #(period_ns / 4.0);
+    lone_rst_n = 1'b1;
+    repeat (60) @(posedge clk_core);
+    #(period_ns / 4.0);
+    lone_rst_n = 1'b0;
+    repeat (3) @(posedge clk_core);
+    #(period_ns / 4.0);
+    lone_rst_n = 1'b1;
+    while (lone_st_init_busy && lone_high_edges < LONE_SWEEP_LIMIT) @(negedge clk_core);
+    if (lone_st_init_busy)
+      fail($sformatf("slice st_init_busy still 1 %0d cycles after its reset", LONE_SWEEP_LIMIT));
+    $display("%s: slice alone, st_init_busy fell %0d cycles after its second reset", test_name, lone_high_edges);
+    repeat (16) @(negedge clk_core);
+    lone_clock_on = 1'b0;
+    lone_done = 1'b1;
+  end
+
   // REGISTER PORT MONITOR
   int  reg_low_edges = 0;
   bit  reg_ack_prev = 1'b0;
@@ -701,6 +804,7 @@ module iwc_tb;
   endtask
 
   task automatic finish_run();
+    if (!lone_done) fail("the check of the slice alone did not finish");
     $display("%s: %0d lines accepted, %0d llc and %0d mem drains, %0d overwritten while resident, %0d feedback records",
              test_name, model.accepted, model.drains[PORT_LLC], model.drains[PORT_MEM],
              model.overwritten, fb_handshakes_total);
