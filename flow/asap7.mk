@@ -17,6 +17,10 @@ MACROS := fakeram_32x46 fakeram_256x128 fakeregfile_128x64
 export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
+# The tag macro's model counts its accesses into a package of the testbench,
+# which is read wherever the models are.
+MACRO_MODELS := tb/iwc_ram_access_pkg.sv $(sort $(wildcard models/*.v))
+
 # LIBERTY BY CORNER
 # RVT and LVT serve the logic and SLVT the late paths, within the
 # specification's share of SLVT cells.

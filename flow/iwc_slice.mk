@@ -106,7 +106,7 @@ iwc_slice-check-bad: $(IWC_SLICE)/4_place.def
 # out of both sides.
 IWC_SLICE_EQUIV := build/equiv
 iwc_slice-equiv iwc_slice-equiv-bad: EQUIV_TOP := iwc_slice
-iwc_slice-equiv iwc_slice-equiv-bad: EQUIV_SOURCES = $(IWC_SLICE_RTL) $(sort $(wildcard models/*.v))
+iwc_slice-equiv iwc_slice-equiv-bad: EQUIV_SOURCES = $(IWC_SLICE_RTL) $(MACRO_MODELS)
 iwc_slice-equiv iwc_slice-equiv-bad: EQUIV_BOXES := $(MACROS)
 iwc_slice-equiv iwc_slice-equiv-bad: EQUIV_LIBS = $(SS_LIB_FILES)
 iwc_slice-equiv iwc_slice-equiv-bad: EQUIV_CLOCKS := clk_core

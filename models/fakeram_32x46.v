@@ -30,4 +30,17 @@ module fakeram_32x46 (
     end
   end
 
+  // ACCESS COUNTS
+  // The testbench reads them through its package, keyed by instance path.
+  string path;
+
+  initial begin
+    path = $sformatf("%m");
+    iwc_ram_access_pkg::enrol(path);
+  end
+
+  always @(posedge clk)
+    if (ce_in === 1'b1)
+      iwc_ram_access_pkg::count(path, we_in === 1'b1, addr_in);
+
 endmodule

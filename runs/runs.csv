@@ -26,3 +26,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 025,2026-12-21,0cbdcec-dirty,both,mutants,,,,,,,,bench gains a second slice driven at its pins that must keep its outputs quiet in reset; slice control mutants 95% to 100% (107 caught); slice all 90% and top 96.7% and 100% unchanged; four survivors no port shows
 026,2026-12-21,0cbdcec-dirty,both,handoff,,,,,,,,hand-off of both levels and the top's abstract and Liberty views from the layouts of runs 019 and 023; hand-off check 11 of 11; 24 port arcs of the top's views within 1 ps of flat timing (tolerance 5 ps)
 027,2026-12-21,d209f33-dirty,iwc_top,ir,0.120,0.000,0.0065,0,,,,M9 straps moved 2.5 um so every bump feeds two straps of its net (564 VSS points for 282); drop 1.20% VDD and 1.28% VSS (was 1.54%); sign-off slack before the ECO of 33 hold buffers
+029,2026-12-21,234d87e-dirty,both,mutants,,,,,,,,the tag macro model counts its accesses for the bench: every set written once by the sweep and no enable while idle on the slice alone; slice mutants 90% to 96.7% (4 and 18 caught); top unchanged at 96.7% and 100%

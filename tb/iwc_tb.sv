@@ -442,6 +442,59 @@ module iwc_tb;
     end
   end
 
+  // TAG MACROS OF THE SLICE ALONE
+  // The tag macro models count their accesses by instance path. With no
+  // traffic, the sweep after the second reset must write each set of each
+  // macro exactly once, and nothing may enable a macro after it.
+  localparam int LONE_TAG_MACROS = 8;
+  localparam int LONE_TAG_SETS = 32;
+
+  string       lone_tags [$];
+  int unsigned lone_sweep_writes = 0;
+  int unsigned lone_idle_enables = 0;
+
+  function automatic void lone_tags_find(string prefix);
+    foreach (iwc_ram_access_pkg::enables[path])
+      if (path.len() > prefix.len() && path.substr(0, prefix.len() - 1) == prefix)
+        lone_tags.push_back(path);
+    if (lone_tags.size() != LONE_TAG_MACROS)
+      fail($sformatf("the slice alone has %0d tag macros that count their accesses, not %0d",
+                     lone_tags.size(), LONE_TAG_MACROS));
+  endfunction
+
+  function automatic void lone_tags_check_sweep();
+    foreach (lone_tags[m]) begin
+      int unsigned writes = 0;
+      int          wrong_sets = 0;
+      int          first_wrong = -1;
+      for (int set = 0; set < LONE_TAG_SETS; set++) begin
+        int unsigned times = iwc_ram_access_pkg::writes_at(lone_tags[m], set);
+        writes += times;
+        if (times != 1) begin
+          wrong_sets++;
+          if (first_wrong < 0) first_wrong = set;
+        end
+      end
+      if (wrong_sets != 0)
+        fail($sformatf("the init sweep wrote set %0d of tag macro %s %0d times, not once (%0d of %0d sets wrong)",
+                       first_wrong, lone_tags[m], iwc_ram_access_pkg::writes_at(lone_tags[m], first_wrong),
+                       wrong_sets, LONE_TAG_SETS));
+      if (iwc_ram_access_pkg::enables[lone_tags[m]] != writes)
+        fail($sformatf("tag macro %s was enabled in %0d cycles of the init sweep, for %0d writes", lone_tags[m],
+                       iwc_ram_access_pkg::enables[lone_tags[m]], writes));
+      lone_sweep_writes += writes;
+    end
+  endfunction
+
+  function automatic void lone_tags_check_idle();
+    foreach (lone_tags[m]) begin
+      if (iwc_ram_access_pkg::enables[lone_tags[m]] != 0)
+        fail($sformatf("tag macro %s was enabled in %0d cycles after the init sweep, with no lookup or flush",
+                       lone_tags[m], iwc_ram_access_pkg::enables[lone_tags[m]]));
+      lone_idle_enables += iwc_ram_access_pkg::enables[lone_tags[m]];
+    end
+  endfunction
+
   initial begin
     repeat (4) @(posedge clk_core);
     #(period_ns / 4.0);
@@ -452,11 +505,18 @@ module iwc_tb;
     repeat (3) @(posedge clk_core);
     #(period_ns / 4.0);
     lone_rst_n = 1'b1;
+    lone_tags_find($sformatf("%m.lone_slice."));
+    foreach (lone_tags[m]) iwc_ram_access_pkg::clear(lone_tags[m]);
     while (lone_st_init_busy && lone_high_edges < LONE_SWEEP_LIMIT) @(negedge clk_core);
     if (lone_st_init_busy)
       fail($sformatf("slice st_init_busy still 1 %0d cycles after its reset", LONE_SWEEP_LIMIT));
     $display("%s: slice alone, st_init_busy fell %0d cycles after its second reset", test_name, lone_high_edges);
+    lone_tags_check_sweep();
+    foreach (lone_tags[m]) iwc_ram_access_pkg::clear(lone_tags[m]);
     repeat (16) @(negedge clk_core);
+    lone_tags_check_idle();
+    $display("%s: slice alone, %0d tag macros, %0d writes in the sweep, %0d enables in the 16 cycles after it",
+             test_name, lone_tags.size(), lone_sweep_writes, lone_idle_enables);
     lone_clock_on = 1'b0;
     lone_done = 1'b1;
   end

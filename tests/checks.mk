@@ -11,7 +11,7 @@ IWC_TOP ?= build/iwc_top
 SCAN := build/scan
 SCAN_CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
     $(PLATFORM_DIR)/verilog/stdcell/empty.v
-SCAN_MODELS = $(SCAN_CELL_MODELS) $(sort $(wildcard models/*.v))
+SCAN_MODELS = $(SCAN_CELL_MODELS) $(MACRO_MODELS)
 SCAN_SYNC_FIRST := *first_stage*
 SCAN_TIMEOUT := 1800
 

@@ -1,7 +1,7 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../flow/asap7.mk
 
 CHECKS := build/checks
-CHECK_RTL = $(wildcard rtl/lib/*.v rtl/slice/*.v rtl/top/*.v models/*.v)
+CHECK_RTL = $(wildcard rtl/lib/*.v rtl/slice/*.v rtl/top/*.v) $(MACRO_MODELS)
 
 # The clock gate runs on the kit's own cell model, read where the kit keeps it.
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -41,7 +41,7 @@ xcheck-bad: tests/xcheck/iwc_xcheck_tb.sv $(XCHECK_CASE) $(CHECK_RTL)
 	rm -rf $(XCHECK_BAD)
 	mkdir -p $(XCHECK_BAD)/rtl
 	cp -r rtl/lib rtl/slice rtl/top $(XCHECK_BAD)/rtl/
-	cp -r models $(XCHECK_BAD)/
+	cp -r models tb $(XCHECK_BAD)/
 	patch -p1 -d $(XCHECK_BAD) < $(XCHECK_CASE)
 	if $(SIM) $< $(addprefix $(XCHECK_BAD)/,$(CHECK_RTL)) $(CELL_MODELS) \
 	    > $(XCHECK_BAD)/run.log 2>&1; then \
