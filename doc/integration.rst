@@ -183,7 +183,7 @@ valids        ``in0_valid``, ``in1_valid``, handshake into the slot clock gates,
               ``fb_valid``                  slot valids, write slot and ready
 addresses     ``in0_addr``, ``in1_addr``,   slice hash into the slot payload     11    3
               ``fb_data[39:0]``
-drain readys  ``llc_ready``, ``mem_ready``  output queue load, clock gates and   18    7
+drain readys  ``llc_ready``, ``mem_ready``  output queue load, clock gates and   15    7
                                             pointers, scheduler credits and
                                             eligible slices
 register port ``reg_req``, ``reg_write``,   handshake and address decode on      10    7
@@ -195,46 +195,45 @@ in "Ronaldsay-IWC specification", section "Drain port readys". The data and
 signature inputs, ``fb_data[51:40]`` and the scan inputs pass buffers only.
 
 Measured slack of each interface at its worst bit, with setup at SS and hold
-at FF against the budgets above, on the final layout of run 023 with its own
-extraction and the slice views of run 019:
+at FF against the budgets above, on the final layout of the closing run
+(run 028) with its own extraction and the slice views of run 019:
 
 ============================== ==== =========== =================== ===================
 Interface                      Dir. Budget (ps) Setup SS (ps)       Hold FF (ps)
 ============================== ==== =========== =================== ===================
-``in0`` valid, addr, data, sig in   470         +152.7              +6.9
-                                                (``in0_addr[23]``)  (``in0_addr[21]``)
-``in0_ready``                  out  470         +298.2              +103.7
-``in1`` valid, addr, data, sig in   470         +139.0              +10.3
-                                                (``in1_addr[30]``)  (``in1_addr[0]``)
-``in1_ready``                  out  470         +340.9              +84.7
-``llc`` valid, addr, data, sig out  470         +278.7              +58.3
-                                                (``llc_addr[27]``)  (``llc_data[478]``)
-``llc_ready``                  in   470         +124.1              +18.0
-``mem`` valid, addr, data      out  470         +262.2              +53.1
-                                                (``mem_data[110]``) (``mem_data[28]``)
-``mem_ready``                  in   470         +111.0              +19.8
-``fb_valid``, ``fb_data``      in   470         +229.8              +19.9
-                                                (``fb_data[7]``)    (``fb_data[0]``)
-``fb_ready``                   out  470         +307.9              +100.7
-register port inputs           in   5,000       +4,454.7            +31.9
-                                                (``reg_addr[7]``)   (``reg_wdata[7]``)
-register port outputs          out  5,000       +4,781.9            +50.9
+``in0`` valid, addr, data, sig in   470         +179.7              +10.2
+                                                (``in0_addr[23]``)  (``in0_addr[38]``)
+``in0_ready``                  out  470         +263.7              +105.9
+``in1`` valid, addr, data, sig in   470         +155.3              +10.2
+                                                (``in1_addr[26]``)  (``in1_addr[21]``)
+``in1_ready``                  out  470         +256.4              +110.9
+``llc`` valid, addr, data, sig out  470         +231.6              +60.3
+                                                (``llc_data[260]``) (``llc_data[392]``)
+``llc_ready``                  in   470         +119.9              +13.3
+``mem`` valid, addr, data      out  470         +229.2              +55.6
+                                                (``mem_data[98]``)  (``mem_data[485]``)
+``mem_ready``                  in   470         +135.5              +9.3
+``fb_valid``, ``fb_data``      in   470         +226.4              +15.9
+                                                (``fb_data[36]``)   (``fb_data[0]``)
+``fb_ready``                   out  470         +277.3              +102.3
+register port inputs           in   5,000       +4,455.1            +29.7
+                                                (``reg_addr[7]``)   (``reg_req``)
+register port outputs          out  5,000       +4,777.5            +50.9
                                                 (``reg_rdata[26]``) (``reg_rdata[14]``)
-``scan_in``                    in   588, 5,000  +238.1              +12.1
-                                                (``scan_in[0]``)    (``scan_in[4]``)
-``scan_out``                   out  588, 5,000  +219.7              +44.8
-                                                (``scan_out[6]``)   (``scan_out[8]``)
-``rst_core_n``                 in   1,176       +1,110.3            none
+``scan_in``                    in   588, 5,000  +240.0              +11.0
+                                                (``scan_in[5]``)    (``scan_in[4]``)
+``scan_out``                   out  588, 5,000  +186.8              +44.7
+                                                (``scan_out[4]``)   (``scan_out[8]``)
+``rst_core_n``                 in   1,176       +1,110.8            none
 ``rst_reg_n``                  in   10,000      +9,937.2            none
 ============================== ==== =========== =================== ===================
 
 These figures come from one timing session per corner in the place-and-route
-tool. On sign-off's extraction, which is of the layout before its last 15 hold
-buffers, the least hold is on ``in0_addr[21]`` as well (+9.8 ps), and
-sign-off itself reads +10.0 ps of hold and +104 ps of setup for the whole top
-(run 024). So a fabric input must hold each value until the block's mean
-clock arrival after the edge, and the address inputs have about 10 ps to spare
-there.
+tool, on the flow's own extraction. On its own extraction sign-off reads
++120.1 ps of setup at SS and +11.2 ps of hold at FF for the whole top, the
+hold on ``in0_addr[38]`` (run 028). So a fabric input must hold each value
+until the block's mean clock arrival after the edge, and the address inputs
+and the drain readys have about 10 ps to spare there.
 
 Slice budget
 ------------

@@ -71,10 +71,10 @@ We use the usual rules on every fabric port:
 
 ``llc_ready`` and ``mem_ready`` are not registered at the port. Each reaches
 its output queue and the drain scheduler in the cycle of the transfer,
-through up to 18 cells, at most 7 of them gates other than buffers and
-inverters. Against their 470 ps of input delay they keep +111.0 ps
-(``mem_ready``) and +124.1 ps (``llc_ready``) of setup at SS, and +19.8 ps and
-+18.0 ps of hold at FF against 0 ps, on the final layout of run 023. The
+through up to 15 cells, at most 7 of them gates other than buffers and
+inverters. Against their 470 ps of input delay they keep +119.9 ps
+(``llc_ready``) and +135.5 ps (``mem_ready``) of setup at SS, and +13.3 ps and
++9.3 ps of hold at FF against 0 ps, on the final layout of run 028. The
 reason is given in "Ronaldsay-IWC specification", section "Drain port
 readys".
 

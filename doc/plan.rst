@@ -176,29 +176,28 @@ with the margins below. A registered ready would also count the freed line a
 cycle later, and the 8-line queue covers the grant round trip with nothing to
 spare (see `Credit loops`_).
 
-The figures come from the final top of run 023 with its own extraction, the
-slice views of run 019 and the functional constraints (470 ps of input delay
-from the mean clock arrival, and 0 ps for hold). Cells are counted from the
-port to the register, the input buffer, the hold buffer and the repair's
-inverters included.
+The figures come from the final top of the closing run (run 028) with its own
+extraction, the slice views of run 019 and the functional constraints (470 ps
+of input delay from the mean clock arrival, and 0 ps for hold). Cells are
+counted from the port to the register, the input buffer, the hold buffer and
+the repair's inverters included.
 
-============= ===== ====== ============================================ ===== ==========
-Port          Check Corner Endpoint                                     Cells Slack (ps)
-============= ===== ====== ============================================ ===== ==========
-``mem_ready`` setup SS     ``u_scheduler.eligible_mem[3]``              16    +111.0
-``llc_ready`` setup SS     enable of the clock gate of ``u_queue_llc``  8     +124.1
-                           entry 2
-``llc_ready`` hold  FF     ``u_scheduler.credit_llc[1]``                7     +18.0
-``mem_ready`` hold  FF     ``u_scheduler.credit_mem[1]``                7     +19.8
-============= ===== ====== ============================================ ===== ==========
+============= ===== ====== ================================= ===== ==========
+Port          Check Corner Endpoint                          Cells Slack (ps)
+============= ===== ====== ================================= ===== ==========
+``llc_ready`` setup SS     ``u_scheduler.eligible_llc[5]``   14    +119.9
+``mem_ready`` setup SS     ``u_scheduler.eligible_mem[7]``   15    +135.5
+``llc_ready`` hold  FF     ``u_scheduler.credit_llc[1]``     6     +13.3
+``mem_ready`` hold  FF     ``u_scheduler.credit_mem[2]``     6     +9.3
+============= ===== ====== ================================= ===== ==========
 
-The deepest path has 18 cells, 6 of them gates other than buffers and
-inverters (``llc_ready`` to ``u_scheduler.eligible_llc[2]``, +140.1 ps at SS),
-and no path has more than 7 such gates. The data and signature inputs, which
-reach their port registers through buffers alone, keep +213.0 ps or more at
-SS. The inbound and feedback valids and the address bits that the slice hash
-reads also pass two to five gates on the way into their port stage, with at
-least +139.0 ps of setup and +6.9 ps of hold. Their figures are in
+The deepest path has 15 cells, 7 of them gates other than buffers and
+inverters (``mem_ready`` to ``u_scheduler.eligible_mem[7]``), and no path has
+more than 7 such gates. The data and signature inputs, which reach their port
+registers through buffers alone, keep +220.8 ps or more at SS. The inbound and
+feedback valids and the address bits that the slice hash reads also pass two
+to five gates on the way into their port stage, with at least +155.3 ps of
+setup and +10.2 ps of hold. Their figures are in
 "Ronaldsay-IWC integration notes", section "Fabric and register ports".
 
 Steering

@@ -21,16 +21,16 @@ iwc_top,bench_lines_per_kcycle,2001
 iwc_top,bench_llc_only_lines_per_kcycle,1001
 iwc_top,bench_one_slice_lines_per_kcycle,501
 iwc_top,bench_random_lines_per_kcycle,1413
-iwc_top,cell_area_um2,22484.2
+iwc_top,cell_area_um2,22488.2
 iwc_top,core_area_um2,291631
 iwc_top,die_area_um2,294856
 iwc_top,excepted_endpoints,308
 iwc_top,exceptions,18
-iwc_top,hold_slack_ns,0.009972
+iwc_top,hold_slack_ns,0.011203
 iwc_top,max_delays_ns,11.176
 iwc_top,period_ns,1.176
-iwc_top,power_mw,516.907
-iwc_top,setup_slack_ns,0.104463
+iwc_top,power_mw,516.627
+iwc_top,setup_slack_ns,0.120132
 iwc_top,synth_cells,89900
 iwc_top,timed_endpoints,142466
-iwc_top,wire_length_um,3.19016e+06
+iwc_top,wire_length_um,3.19401e+06
