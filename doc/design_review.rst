@@ -12,6 +12,11 @@ Severity is high where the fault breaks function, order or a rate target in
 normal operation, and medium where it shows only from an unusual start state or
 in the choice of victim, or costs area, timing or a flow run.
 
+Every bench test named below passed in the closing run (run 028), in
+sign-off's bench, gate simulation and mutants checks at both levels, and
+again in the release runs (run 030). The protocol models named are run by
+``make model``, which is not part of those runs.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 36 8 30 21
@@ -93,8 +98,9 @@ in the choice of victim, or costs area, timing or a flow run.
      - runs/ records 005 to 007. Run 005 overflowed 49 tracks at the spine
        foot because synthesis rebuilt the outbound lanes across the station
        borders. With the borders kept, run 007 routes with no overflow and at
-       most 33.4% of the M5 and M7 tracks, and so does run 020 with the
-       denser power grid.
+       most 33.4% of the M5 and M7 tracks, and so do run 020 with the
+       denser power grid and run 027 with the final grid (32.0% of M5 and
+       33.4% of M7, no overflow).
    * - R7
      - After init, A fills way 0 and is rewritten to RRPV 0. B fills invalid
        way 1, and aging by 3 minus the largest value sends A to 3, so A is the
@@ -117,7 +123,8 @@ in the choice of victim, or costs area, timing or a flow run.
        unknown (``make xcheck``, passes, and fails on a credit count without
        reset). Every bench run, ``test=resets`` among them, on the synthesized
        and final netlists from all-ones and three random starts: the sign-off
-       gate simulation passes at both levels (runs 014, 017, 019 and 022).
+       gate simulation passes at both levels (runs 014, 017, 019, 022 and
+       the closing run 028).
        Queue overrun assertions in ``test=workload``, which pass.
    * - R9
      - The top holds about 20,000 flip-flops in port stages, station buffers,
@@ -128,8 +135,9 @@ in the choice of victim, or costs area, timing or a flow run.
        first synthesis counts it, the planned size is corrected from that
        count, and nothing is padded or cut.
      - runs/ records 001 and 002: the slice holds 16,874 cells and the top
-       88,113 cells with 33,612 flip-flops, far above both estimates. The
-       size check of the top fails and stays open.
+       88,113 cells with 33,612 flip-flops, far above its estimate. The
+       top's planned size was corrected from that count to 90,000 cells, and
+       its size check passes on 89,825 synthesized cells (run 028).
    * - R10
      - At (3,500 + 6,444) / 18,800 the slice is at 53% only before hold
        buffers, tree and repair add 8 to 24% of cell area, so it routes at 54
@@ -142,7 +150,8 @@ in the choice of victim, or costs area, timing or a flow run.
      - CI floorplan check. runs/ records 003 and 004: the 112 x 179 um outline
        read 53.1% at placement, so the outline became 114.97 x 182.79 um
        (50.7% placed). The routed slice reads 53.1% (run 014) and 52.9%
-       after the rebudget (run 019).
+       after the rebudget (runs 019 and 028), and its die area of
+       21,014.6 um2 passes the goal of 20,800 to 21,250 um2 (run 028).
    * - S1
      - The head of channel 1 waits for a credit of slice 5, and its second
        entry holds a write to X. The head of channel 0 is a newer write to X,

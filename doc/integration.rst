@@ -10,9 +10,9 @@ feedback routing and the register block. The ports and their behaviour are
 given in "Ronaldsay-IWC interface" and the design in "Ronaldsay-IWC
 specification".
 
-Layout figures below are those of the final top of run 023, which holds the
-slice of run 019, unless a row names another run. Figures that rest on the
-SRAM views are estimates (see `What rests on the SRAM views`_).
+Layout figures below are those of the closing run (run 028), whose top holds
+the slice as signed off in run 019, unless a row names another run. Figures
+that rest on the SRAM views are estimates (see `What rests on the SRAM views`_).
 
 Instantiation
 -------------
@@ -133,13 +133,13 @@ the layout's own extraction:
 ============ ====== ========= ============== =========
 Clock        Corner Registers Latency (ps)   Mean (ps)
 ============ ====== ========= ============== =========
-``clk_core`` SS     33,622    674.7 to 728.3 702.6
-``clk_core`` FF     33,622    414.8 to 460.2 438.8
-``clk_reg``  SS     53        66.3 to 67.2   66.8
+``clk_core`` SS     33,622    675.1 to 728.5 701.3
+``clk_core`` FF     33,622    413.4 to 459.3 437.9
+``clk_reg``  SS     53        66.4 to 67.2   66.8
 ``clk_reg``  FF     53        38.0 to 39.0   38.6
 ============ ====== ========= ============== =========
 
-The slices' clock pins are reached earlier (474 to 482 ps at SS), because the
+The slices' clock pins are reached earlier (474 to 479 ps at SS), because the
 tree counts the insertion delay of each slice's own tree from the slice's
 timing view.
 
@@ -252,46 +252,46 @@ bit's flat slack at SS, rounded up to 5 ps, so both sides keep half of the
 slack. Ports without a timed path kept 588 ps. The slice was closed and signed
 off against the revised table (run 019), and flat timing on the final layouts
 keeps every boundary path positive in all eight contexts, at SS and FF, in
-both modes (run 023). The least boundary setup is +162.8 ps (``scan_in``,
-``u_slice_2``) and the least boundary hold +25.3 ps (``ob_data``,
+both modes (run 028). The least boundary setup is +172.9 ps (``scan_in``,
+``u_slice_2``) and the least boundary hold +25.3 ps (``ob_addr``,
 ``u_slice_3``).
 
 The table gives the top's share before and after the revision, the slice's
 share after it, and the worst flat slack after it over both modes and all
-eight contexts (run 023):
+eight contexts (run 028):
 
 =================== ====== ====== ===== ===== ========== ==========
 Port                Dir.   Before After Slice Flat setup Flat hold
                            (ps)   (ps)  (ps)  SS (ps)    FF (ps)
 =================== ====== ====== ===== ===== ========== ==========
-``ib_valid``        input  588    595   581   +708.8     +65.2
-``ib_beat``         input  588    595   581   +723.4     +63.1
-``ib_data``         input  588    625   551   +576.4     +34.9
-``ib_addr``         input  588    630   546   +684.0     +47.9
-``ib_sig``          input  588    600   576   +706.7     +52.8
-``ib_credit``       output 588    540   636   +829.2     +34.0
-``ob_req``          output 588    600   576   +672.2     +36.0
-``ob_gnt``          input  588    605   571   +673.6     +48.2
-``ob_valid``        output 588    690   486   +502.5     +50.5
-``ob_beat``         output 588    730   446   +448.0     +56.1
-``ob_port``         output 588    535   641   +789.7     +43.1
-``ob_data``         output 588    650   526   +527.5     +25.3
-``ob_addr``         output 588    775   401   +368.5     +26.6
-``ob_sig``          output 588    605   571   +663.2     +27.7
-``ob_accept``       input  588    625   551   +645.9     +49.4
-``fb_valid``        input  588    600   576   +702.0     +67.1
-``fb_sig``          input  588    665   511   +601.1     +64.1
-``fb_used``         input  588    645   531   +622.7     +74.0
-``fb_credit``       output 588    590   586   +665.0     +40.4
-``cfg_predict_en``  input  588    650   526   +656.8     +68.3
-``cfg_dead_thresh`` input  588    680   496   +609.6     +63.2
-``cfg_flush``       input  588    675   501   +677.1     +64.9
-``st_init_busy``    output 588    610   566   +729.8     +42.2
-``st_flush_done``   output 588    595   581   +654.4     +42.1
-``rst_core_n``      input  588    700   476   +236.7     +236.6
+``ib_valid``        input  588    595   581   +713.1     +64.6
+``ib_beat``         input  588    595   581   +721.4     +62.4
+``ib_data``         input  588    625   551   +516.0     +36.4
+``ib_addr``         input  588    630   546   +689.8     +48.7
+``ib_sig``          input  588    600   576   +726.3     +57.2
+``ib_credit``       output 588    540   636   +816.9     +33.4
+``ob_req``          output 588    600   576   +698.7     +34.4
+``ob_gnt``          input  588    605   571   +673.8     +48.1
+``ob_valid``        output 588    690   486   +517.2     +50.5
+``ob_beat``         output 588    730   446   +456.6     +56.1
+``ob_port``         output 588    535   641   +781.3     +42.4
+``ob_data``         output 588    650   526   +562.1     +26.8
+``ob_addr``         output 588    775   401   +383.3     +25.3
+``ob_sig``          output 588    605   571   +666.2     +27.4
+``ob_accept``       input  588    625   551   +643.2     +50.1
+``fb_valid``        input  588    600   576   +686.1     +67.0
+``fb_sig``          input  588    665   511   +594.9     +64.4
+``fb_used``         input  588    645   531   +615.1     +74.5
+``fb_credit``       output 588    590   586   +655.1     +39.7
+``cfg_predict_en``  input  588    650   526   +639.5     +68.7
+``cfg_dead_thresh`` input  588    680   496   +581.0     +63.1
+``cfg_flush``       input  588    675   501   +683.8     +68.2
+``st_init_busy``    output 588    610   566   +718.8     +41.5
+``st_flush_done``   output 588    595   581   +658.0     +41.4
+``rst_core_n``      input  588    700   476   +229.4     +204.1
 ``scan_en``         input  588    588   588   no path    no path
-``scan_in``         input  588    860   316   +162.8     +104.8
-``scan_out``        output 588    790   386   +438.7     +29.3
+``scan_in``         input  588    860   316   +172.9     +104.8
+``scan_out``        output 588    790   386   +430.0     +26.7
 =================== ====== ====== ===== ===== ========== ==========
 
 Flat timing in a new context
@@ -360,8 +360,8 @@ points). The grid stage writes these feed points and sign-off's drop analysis
 reads them. A bump map with another pitch or pad moves the points, and the
 drop must then be run again.
 
-Power at TT, with the activity of the workload test, is 516.9 mW for the
-block, of which 456.0 mW are the eight slices' views (run 024). A slice takes
+Power at TT, with the activity of the workload test, is 516.6 mW for the
+block, of which 456.0 mW are the eight slices' views (run 028). A slice takes
 57.0 mW, 51.9 mW of it in the SRAMs (run 019).
 
 The static drop limit of 2.5% per rail is split between the levels, because
@@ -402,8 +402,8 @@ Chain  Clock        Ports                             Flip-flops       Lockups A
 8      ``clk_reg``  ``scan_in[8]`` to ``scan_out[8]`` 53               0       inverted
 ====== ============ ================================= ================ ======= ===================
 
-The counts were traced on the netlist of run 023, with 91,931 scan flip-flops
-in all. Chain k runs through the lower half of its south column and half of
+The counts come from the shift simulation of the final netlist of run 028,
+with 91,931 scan flip-flops in all. Chain k runs through the lower half of its south column and half of
 the station beside ``u_slice_k``, enters the slice through the lockup latch
 ``scan_lockup_k``, passes both slice chains in series, and returns through the
 upper half of its south column. The lockup latch (``DLLx1``, on the top's
@@ -413,8 +413,8 @@ slice's insertion delay.
 
 ``scan_en`` has a buffer tree of its own. Because case analysis holds it in
 both modes, the flow's timing never sees its slews, and the ECO stage checks
-them on sign-off's extraction (295.6 ps at worst on the flow's extraction,
-against 320 ps, run 023). Shift was simulated through all nine chains on the
+them on sign-off's extraction (296.2 ps at worst on the flow's extraction,
+against 320 ps, run 028). Shift was simulated through all nine chains on the
 final layout. No capture patterns have been generated or simulated, and
 equivalence is proven only with ``scan_en`` at 0.
 
@@ -439,22 +439,27 @@ LEF and a typical-only Liberty view, and no layout.
 Known weaknesses and open items
 -------------------------------
 
-Both items that run 024 left open are closed. The top's size check passes
-against its planned size, which was corrected from its first synthesis to
-90,000 cells (89,825 synthesized), and the drop on VSS is 1.28% with every
-bump on two straps of its net (run 027).
+Nothing is open in sign-off. Both levels give SIGNOFF PASS in the closing run
+(run 028). The two items that run 024 left open are closed: the top's size
+check passes against its planned size, which was corrected from its first
+synthesis to 90,000 cells (89,825 synthesized), and the drop on VSS is 1.28%
+with every bump on two straps of its net (runs 027 and 028).
 
 Weaknesses that integration should know:
 
 * The bump array and its feed points are our assumption.
-* The drain readys pass up to 18 cells before a register (see `Fabric and
+* The drain readys pass up to 15 cells before a register (see `Fabric and
   register ports`_).
-* Hold is thin at the fabric address inputs (+6.9 to +10.0 ps at FF, as
-  above) and inside the slices (+8.9 ps at FF in the slice, run 019, and
-  +9.2 ps flat, run 023).
+* Hold is thin at the fabric address inputs and the drain readys (+9.3 to
+  +11.2 ps at FF, as above) and inside the slices (+8.9 ps at FF in the
+  slice, run 019, and +9.2 ps flat, run 028).
 * Flat timing covers SS and FF only, without TT or crosstalk, with one set of
   extraction rules for both corners.
-* Sign-off's DRC judged 605 of the top's 3,024 windows (run 024).
+* Sign-off's DRC judged 605 of the top's 3,024 windows (run 028).
+* Two mutants survive that no check within the interface can catch: a clock
+  gate's clock inverted on one input queue entry, which is a timing fault, and
+  a steering register without reset, which is wrong only for the first edge
+  of a reset that must last three (run 029).
 
 Hand-off views
 --------------

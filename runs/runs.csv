@@ -27,3 +27,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 026,2026-12-21,0cbdcec-dirty,both,handoff,,,,,,,,hand-off of both levels and the top's abstract and Liberty views from the layouts of runs 019 and 023; hand-off check 11 of 11; 24 port arcs of the top's views within 1 ps of flat timing (tolerance 5 ps)
 027,2026-12-21,d209f33-dirty,iwc_top,ir,0.120,0.000,0.0065,0,,,,M9 straps moved 2.5 um so every bump feeds two straps of its net (564 VSS points for 282); drop 1.20% VDD and 1.28% VSS (was 1.54%); sign-off slack before the ECO of 33 hold buffers
 029,2026-12-21,234d87e-dirty,both,mutants,,,,,,,,the tag macro model counts its accesses for the bench: every set written once by the sweep and no enable while idle on the slice alone; slice mutants 90% to 96.7% (4 and 18 caught); top unchanged at 96.7% and 100%
+028,2026-12-21,234d87e,iwc_slice,signoff,0.093,0.000,0.009,0,0,4262,23857,closing run from a clean clone (make signoff): SIGNOFF PASS 27 checks; goals pass (die area 21014.6 um2); same layout as run 019
+028,2026-12-21,234d87e,iwc_top,signoff,0.120,0.000,0.0112,0,0,22488,138721,closing run from a clean clone (make signoff): SIGNOFF PASS 28 checks; drop 1.20% VDD and 1.28% VSS; power 516.6 mW; every project check passes; flat least setup +172.9 and hold +25.3 ps; 144 minutes
