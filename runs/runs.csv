@@ -29,3 +29,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 029,2026-12-21,234d87e-dirty,both,mutants,,,,,,,,the tag macro model counts its accesses for the bench: every set written once by the sweep and no enable while idle on the slice alone; slice mutants 90% to 96.7% (4 and 18 caught); top unchanged at 96.7% and 100%
 028,2026-12-21,234d87e,iwc_slice,signoff,0.093,0.000,0.009,0,0,4262,23857,closing run from a clean clone (make signoff): SIGNOFF PASS 27 checks; goals pass (die area 21014.6 um2); same layout as run 019
 028,2026-12-21,234d87e,iwc_top,signoff,0.120,0.000,0.0112,0,0,22488,138721,closing run from a clean clone (make signoff): SIGNOFF PASS 28 checks; drop 1.20% VDD and 1.28% VSS; power 516.6 mW; every project check passes; flat least setup +172.9 and hold +25.3 ps; 144 minutes
+030,2026-12-21,1dde773,iwc_slice,release,0.093,0.000,0.009,0,0,4262,23857,signoff --release on the layout of run 028: SIGNOFF PASS 28 checks; record within 2%; slice mutants 96.7% and 100%
+030,2026-12-21,1dde773,iwc_top,release,0.120,0.000,0.0112,0,0,22488,138721,signoff --release on the layout of run 028: SIGNOFF PASS 29 checks; record within 2%; 121 minutes; release 1.0 tagged v1.0
