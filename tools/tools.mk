@@ -12,3 +12,4 @@ SIM := poppy sim
 # EQUIVALENCE
 EQUIV := eqcheck --config
 include $(dir $(lastword $(MAKEFILE_LIST)))equiv.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))eco.mk
