@@ -10,6 +10,7 @@ include tests/tests.mk
 include tests/checks.mk
 include tests/flat.mk
 include flow/handoff.mk
+include flow/iwc_top_eco1.mk
 
 LEVELS := iwc_slice iwc_top
 SIGNOFF := signoff
@@ -24,8 +25,9 @@ help:
 	@echo "make function  testbench, design rules, coverage and mutants at both levels"
 	@echo "make early     constraints and taps of both levels before routing"
 	@echo "make model     the protocol models (outside CI)"
-	@echo "make signoff   every level rebuilt to GDS and signed off (outside CI)"
+	@echo "make signoff   every level rebuilt to GDS and signed off, release 1.0 and then its ECO (outside CI)"
 	@echo "make handoff   both levels' views, layouts, budget, pin orders and flat timing in build/handoff, from make signoff's files"
+	@echo "make handoff-eco1  the same for release 1.1 in build/handoff-eco1, from the ECO'd top's final files"
 
 # FUNCTION
 # Each level runs the same bench; the slice is tested where it stands.
@@ -50,7 +52,8 @@ model:
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, then the
 # project's own checks on the final layouts. The slice goes first, since the
-# top reads its views and its run.
+# top reads its views and its run. Release 1.0 comes first, then the ECO of
+# release 1.1 on its final top, with its own sign-off and checks.
 SIGNOFF_ROUTED := SCAN_SLICE_NETLIST=$(IWC_SLICE)/final/iwc_slice.v \
     SCAN_TOP_NETLIST=$(IWC_TOP)/final/iwc_top.v TARGETS_TOP_DEF=$(IWC_TOP)/final/iwc_top.def \
     TARGETS_TOP_BLOCK_LEF=$(IWC_SLICE)/final/iwc_slice.lef
@@ -62,6 +65,9 @@ signoff:
 	$(SIGNOFF) run signoff/iwc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/iwc_top
 	$(MAKE) $(SIGNOFF_ROUTED) scan-sim-slice scan-sim-top targets-slice targets-top \
 	    flat-timing latency xcheck iwc_slice-check iwc_top-check
+	$(MAKE) eco1-final
+	$(SIGNOFF) run signoff/iwc_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/iwc_top_eco1
+	$(MAKE) eco1-checks
 
 # CONTINUOUS INTEGRATION
-ci: function iwc_slice-place iwc_slice-check iwc_slice-check-bad iwc_slice-equiv iwc_slice-equiv-bad early latency latency-bad xcheck xcheck-bad scan-sim-slice scan-sim-slice-bad
+ci: function eco1-bench iwc_slice-place iwc_slice-check iwc_slice-check-bad iwc_slice-equiv iwc_slice-equiv-bad early latency latency-bad xcheck xcheck-bad scan-sim-slice scan-sim-slice-bad

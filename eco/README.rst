@@ -1,0 +1,24 @@
+ECO 1: drain stall counters
+===========================
+
+Release 1.1 adds ``LLC_STALLS`` (0x30) and ``MEM_STALLS`` (0x34) to the core
+registers. The change is kept here as patches against release 1.0, which
+``make eco1-sources`` applies to a copy of ``rtl/`` and ``tb/`` under
+``build/eco1/src``. Nothing under ``rtl/`` or ``tb/`` changes, so ``make
+signoff`` still builds release 1.0.
+
+=============== ==============================================================
+Patch           Change
+=============== ==============================================================
+``rtl.patch``   stall sample flop in each output queue, two counters with
+                decode and read mux in the register core, 0x30 and 0x34 in
+                the register port's list of core addresses
+``tb.patch``    the bench's own count of stalled cycles, and reads of both
+                counters in the ``stalls``, ``resets``, ``registers`` and
+                ``flush`` runs and at the end of every run
+=============== ==============================================================
+
+The patched copy is synthesized with the 1.0 settings (``make eco1-synth``)
+and signed off under ``signoff/iwc_top_eco1.toml``. ``make eco1-final`` builds
+the ECO on the 1.0 top's final database, as the specification describes in
+section "ECO 1: drain stall counters (release 1.1)".

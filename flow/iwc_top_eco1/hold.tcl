@@ -1,0 +1,310 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+set reports $::env(REPORTS_DIR)
+set final $::env(FINAL_DIR)
+file mkdir $final
+
+# SIGN-OFF PARASITICS
+# Sign-off's own extraction of the finished layout, so that hold is judged on
+# its wires. The nets that the ECO adds have none and are timed without wire,
+# which makes the added delay smaller than it will be.
+foreach corner {ss ff} {
+    read_spef -corner $corner $::env(ECO_PARASITICS)/[string toupper $corner].spef
+}
+
+# An extraction of another layout leaves drivers without parasitics, or with
+# only part of them, and its slack would steer the ECO wrongly. Only a driver
+# without a load may stay unannotated (an unread input port or an unused
+# half-adder output).
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "eco1: cannot read the annotation report"
+}
+set loaded {}
+foreach line [split [string range $annotation 0 [string first "partially unannotated" $annotation]] "\n"] {
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set port [get_ports -quiet $name]
+    if {$port ne ""} {
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $port]]
+    } else {
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name]]]
+        set loads [lrange $loads 1 end]
+    }
+    if {[llength $loads] > 0} {
+        lappend loaded $name
+    }
+}
+puts "eco1: $unannotated unannotated drivers, [llength $loaded] of them with loads, $partial partially annotated"
+if {[llength $loaded] > 0 || $partial > 0} {
+    error "eco1: the parasitics in $::env(ECO_PARASITICS) leave [llength $loaded] drivers with loads unannotated ([lrange $loaded 0 4]) and $partial in part; they are not of this layout"
+}
+
+proc report_eco {stage} {
+    puts "eco1: $stage"
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
+    foreach corner {ss ff} {
+        report_checks -corner $corner -path_delay min -group_path_count 1 -format end
+    }
+}
+
+proc hold_slack {pin} {
+    set path [lindex [find_timing_paths -path_delay min -corner ff -to [get_pins $pin]] 0]
+    if {$path eq ""} {
+        return 1e6
+    }
+    return [sta::time_sta_ui [$path slack]]
+}
+
+report_eco "before"
+
+# HOLD ENDS
+# Ends behind an input port are taken as in release 1.0. Their reference
+# register is chosen when the constraints are read, here before the
+# parasitics, and sign-off chooses it on its extracted tree. At FF this
+# session's reference clock comes 22.7 ps later than sign-off's, and hold
+# reads that much higher, so the target is in this session's reckoning. The
+# registers that the ECO added or gave new cones are taken too, against a
+# target of their own, with the whole chain of any path that reaches them.
+source $::env(ECO_EDITS)
+set eco_registers_touched [dict create]
+foreach register $eco_registers {
+    dict set eco_registers_touched [lindex $register 0] 1
+}
+foreach end $eco_ends {
+    dict set eco_registers_touched [lindex $end 0] 1
+}
+set target $::env(ECO_HOLD_TARGET)
+set ends {}
+set eco_end_count 0
+foreach path [find_timing_paths -path_delay min -corner ff -slack_max $target -group_path_count 1000 \
+        -endpoint_path_count 1] {
+    set pin [$path pin]
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[[sta::get_property $path startpoint] is_top_level_port]} {
+        lappend ends [get_full_name $pin]
+    } elseif {[dict exists $eco_registers_touched $cell] && [sta::time_sta_ui [$path slack]] < $::env(ECO_OWN_HOLD_TARGET)} {
+        lappend ends [get_full_name $pin]
+        incr eco_end_count
+    }
+}
+set ends [lsort -unique $ends]
+puts "eco1: [llength $ends] ends under target at FF, $eco_end_count of them at the ECO's registers"
+report_checks -corner ff -path_delay min -to [get_pins $ends] -group_path_count 20 -format full_clock_expanded \
+    -digits 1 > $reports/eco1_hold_before.rpt
+
+# INCREMENTAL ROUTING
+# The fill is taken out for room, and the global router follows the edits
+# from here on.
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -start_incremental
+
+# HOLD BUFFERS
+# A chain of hold buffers goes in front of each end until it reaches the
+# target, at most four to an end. The tool must be given both names, or it
+# crashes.
+set unchanged [$block getInsts]
+set added {}
+set touched {}
+set index 0
+foreach end $ends {
+    set slack [hold_slack $end]
+    set chain 0
+    set end_target [expr {[dict exists $eco_registers_touched [get_full_name [get_cells -of_objects [get_pins $end]]]] ? $::env(ECO_OWN_HOLD_TARGET) : $target}]
+    while {$slack < $end_target && $chain < 4} {
+        set pin [get_pins $end]
+        lappend touched [get_full_name [get_nets -of_objects $pin]]
+        set buffer [insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin \
+            -buffer_name eco1_hold_$index -net_name eco1_hold_net_$index]
+        if {[catch {get_full_name $buffer} name]} {
+            set name [$buffer getName]
+        }
+        lappend added $name
+        lappend touched [get_full_name [get_nets -of_objects $pin]]
+        incr index
+        incr chain
+        set before $slack
+        set slack [hold_slack $end]
+        puts [format "eco1: %s %+.1f -> %+.1f ps" $end $before $slack]
+    }
+}
+puts "eco1: [llength $added] hold buffers added"
+
+# PORT BUFFERS
+# Sign-off wants a buffer or an inverter between every input port and any
+# other logic. Hold repair in the route stage can leave a port driving its
+# hold buffer and a gate side by side, so such gates get a buffer of their
+# own.
+set port_buffers 0
+foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] in {clk_core clk_reg}} continue
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    set logic {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {![regexp {^(BUF|INV)} $master] && $master ne "iwc_slice"} {
+            lappend logic $pin
+        }
+    }
+    if {[llength $logic] == 0} continue
+    lappend touched [get_full_name $net]
+    set buffer [insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -load_pins $logic \
+        -buffer_name eco1_port_$port_buffers -net_name eco1_port_net_$port_buffers]
+    lappend added eco1_port_$port_buffers
+    lappend touched eco1_port_net_$port_buffers
+    set masters [lsort -unique [lmap pin $logic {get_property [get_cells -of_objects $pin] ref_name}]]
+    puts "eco1: [get_full_name $port] buffered ahead of [llength $logic] gates ($masters)"
+    incr port_buffers
+}
+puts "eco1: $port_buffers port buffers added"
+
+# SLEW
+# scan_en is held by case analysis in both modes, and sign-off still judges
+# the slews of its tree, so they are checked here with scan_en free, at SS on
+# sign-off's wires. The driver of each net over the limit is sized up within
+# its family to at least twice its drive.
+proc drive {name} {
+    if {![regexp {^(BUF|INV)x(\d+)} $name -> kind strength]} {
+        return 0
+    }
+    return $strength
+}
+unset_case_analysis [get_ports scan_en]
+with_output_to_variable text { report_check_types -max_slew -violators -corner ss }
+set resized {}
+foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        error "eco1: slew on $name, whose net has no single driver"
+    }
+    set cell [get_cells -of_objects $driver]
+    set inst [get_full_name $cell]
+    if {[lsearch -exact $resized $inst] >= 0} continue
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF|INV)x\d+f?_ASAP7_75t_(R|L|SL)$} $master -> kind vt]} {
+        error "eco1: slew on $name, driven by $inst ($master), which is not sized here"
+    }
+    set choice ""
+    foreach lib_cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$vt] {
+        set candidate [get_property $lib_cell name]
+        if {[drive $candidate] >= 2 * [drive $master]
+            && ($choice eq "" || [drive $candidate] < [drive $choice])} {
+            set choice $candidate
+        }
+    }
+    if {$choice eq ""} {
+        error "eco1: slew on $name, and $master has no size twice as strong"
+    }
+    foreach other [get_pins -of_objects $cell] {
+        set other_net [get_nets -quiet -of_objects $other]
+        if {$other_net ne ""} {
+            lappend touched [get_full_name $other_net]
+        }
+    }
+    replace_cell $cell [lindex [get_lib_cells */$choice] 0]
+    lappend resized $inst
+    puts "eco1: $inst $master -> $choice for $name"
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "eco1: [llength $resized] drivers sized up for slew"
+
+# PLACEMENT
+# Only the new buffers and the resized drivers may move, so that no other
+# routed cell has to be rerouted.
+set locked {}
+foreach inst $unchanged {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized [$inst getName]] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ROUTING
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/eco1_congestion.rpt
+detailed_route -output_drc $reports/eco1_route_drc.rpt -verbose 1
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# CHECKS
+set faults [check_wiring]
+puts "eco1: $faults wiring faults"
+detailed_route -check_only -output_drc $reports/eco1_drc.rpt
+set report [open $reports/eco1_drc.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+puts "eco1: $markers router markers"
+if {$faults > 0 || $markers > 0} {
+    error "eco1: $faults wiring faults and $markers router markers"
+}
+
+# OUTPUTS
+# As in the finish stage, the database and DEF are written before
+# extraction, which drops the router's patches.
+write_db $final/iwc_top.odb
+write_def $final/iwc_top.def
+set physical {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+        lappend physical [[$inst getMaster] getName]
+    }
+}
+write_verilog -remove_cells [lsort -unique $physical] $final/iwc_top.v
+write_sdc $final/iwc_top.sdc
+
+# EXTRACTION
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $final/iwc_top.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $final/iwc_top.spef
+}
+
+# REPORTS
+# Both modes, on the flow's own extraction.
+proc report_mode {mode ends} {
+    set reports $::env(REPORTS_DIR)
+    report_checks -corner ss -path_delay max -group_path_count 20 -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 1 > $reports/eco1_${mode}_setup.rpt
+    report_checks -corner ff -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 \
+        > $reports/eco1_${mode}_hold.rpt
+    report_checks -corner ff -path_delay min -to [get_pins $ends] -group_path_count 20 \
+        -format full_clock_expanded -digits 1 > $reports/eco1_${mode}_hold_ends.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco1_${mode}_electrical.rpt
+    report_eco "mode $mode"
+}
+
+report_design_area
+report_mode func $ends
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+foreach corner {ss ff} {
+    read_spef -corner $corner $final/iwc_top.spef
+}
+report_mode shift $ends
+
+# The scan_en tree with scan_en free, on the flow's own extraction, which
+# can read lower than sign-off's.
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -corner ss -max_count 20 -digits 1 > $reports/eco1_scan_en_slew.rpt
+set_case_analysis 1 [get_ports scan_en]
