@@ -471,7 +471,8 @@ layout stage or a sign-off run. It writes the top's timing views from its
 final layout when they are missing or older than it, and runs flat timing
 only when its tables or logs are missing. ``make handoff-check`` checks that
 every file is there and not empty, that the sizes and sums of the manifest
-hold, and that each LEF's pin order equals its pin-order table.
+hold, that each LEF's pin order equals its pin-order table, and that every
+SDC holds SDC commands only.
 
 In the table, ``<level>`` is ``iwc_top`` or ``iwc_slice``.
 
@@ -485,11 +486,8 @@ Liberty      ``<level>/<level>_SS.lib``, ``_TT.lib``,     timing views, one corn
              ``_FF.lib``
 netlist      ``<level>/<level>.v``                        final netlist
 SPEF         ``<level>/<level>_SS.spef``, ``_FF.spef``    sign-off's extraction of the final layout
-SDC          ``<level>/<level>_func.sdc``, ``_shift.sdc`` constraints of each mode
-SDC parts    ``iwc_slice/iwc_slice_budget.tcl``,          the slice budget that the slice's constraints
-             ``iwc_top/sdc.tcl``                          source, and the procedures for the mean clock
-                                                          arrival that the constraints of both levels
-                                                          source
+SDC          ``<level>/<level>_<mode>_SS.sdc``,           plain constraints of each mode (func, shift) at
+             ``_FF.sdc``                                  SS and FF
 slice budget ``iwc_slice/iwc_slice_budget.csv``, ``.rst`` slice budget table
 pin orders   ``iwc_slice/iwc_slice_pins_west.csv``,       the slice's spine edge and the top's south and
              ``iwc_top/iwc_top_pins_south.csv``,          west edges
@@ -498,3 +496,22 @@ flat timing  ``flat/flat_<mode>_<corner>.txt``, ``.csv``, summaries, tables and 
              ``.log``                                     SS and FF
 flat summary ``flat/flat_summary.txt``                    one line per context at SS and FF
 ============ ============================================ ================================================
+
+The project's constraints give each port delay from the mean clock arrival at
+the level's registers, through a procedure of the sign-off tools that picks
+the register nearest that mean as the reference pin. The hand-off carries
+plain SDC instead. Each mode's constraints are read on the final database
+with the final extraction, one corner a session, and written back by the
+router with the picked register as ``-reference_pin``. The pick differs
+between SS and FF, so there is one file for each corner, to be used with the
+SPEF and Liberty of the same corner. A mode whose files came out the same at
+both corners would be handed off once, as ``<level>_<mode>.sdc``.
+
+``make handoff-sdc-arcs`` times every port of both levels with the project's
+constraints and with the plain SDC, on the same database and extraction, and
+fails when a setup or hold slack at a port differs by more than 0.01 ps.
+
+Release 1.1 (the drain stall counters) is packed by ``make handoff-eco1``
+into ``build/handoff-eco1``, by the same rules. It holds the ECO'd top with
+its own views, sign-off extraction, plain SDC and flat timing, and the slice
+of release 1.0 as it stands.

@@ -6,22 +6,45 @@ import re
 import sys
 
 from handoff_layout import (CORNERS, LEVELS, PIN_EDGES, expected_files, lef_pins, order, pin_table,
-                            read_pin_table)
+                            read_pin_table, shared_sdc_in)
 
-USAGE = """usage: python3 scripts/handoff_check.py DIR [--sizes-only]"""
+USAGE = """usage: python3 scripts/handoff_check.py DIR [--sizes-only] [--helper SDC_HELPER]"""
 
 OFFSET_TOLERANCE_UM = 0.001
 
+# The commands of SDC 2.1. A line "set sdc_version ..." is allowed besides.
+SDC_COMMANDS = {
+    "all_clocks", "all_inputs", "all_outputs", "all_registers", "create_clock", "create_generated_clock",
+    "create_voltage_area", "current_design", "current_instance", "get_cells", "get_clocks", "get_lib_cells",
+    "get_lib_pins", "get_libs", "get_nets", "get_pins", "get_ports", "group_path", "set_case_analysis",
+    "set_clock_gating_check", "set_clock_groups", "set_clock_latency", "set_clock_sense", "set_clock_transition",
+    "set_clock_uncertainty", "set_data_check", "set_disable_timing", "set_drive", "set_driving_cell",
+    "set_false_path", "set_fanout_load", "set_hierarchy_separator", "set_ideal_latency", "set_ideal_network",
+    "set_ideal_transition", "set_input_delay", "set_input_transition", "set_level_shifter_strategy",
+    "set_level_shifter_threshold", "set_load", "set_logic_dc", "set_logic_one", "set_logic_zero", "set_max_area",
+    "set_max_capacitance", "set_max_delay", "set_max_dynamic_power", "set_max_fanout", "set_max_leakage_power",
+    "set_max_time_borrow", "set_max_transition", "set_min_capacitance", "set_min_delay", "set_min_porosity",
+    "set_min_pulse_width", "set_multicycle_path", "set_operating_conditions", "set_output_delay",
+    "set_port_fanout_number", "set_propagated_clock", "set_resistance", "set_sense", "set_timing_derate",
+    "set_units", "set_voltage", "set_wire_load_min_block_size", "set_wire_load_mode", "set_wire_load_model",
+    "set_wire_load_selection_group",
+}
+
+# The helper's procedures that an SDC calls, named here as well, so that the
+# check holds without the helper at hand.
+HELPER_PROCEDURES = {"at_mean_arrival", "mean_clock_arrival"}
+HELPER_NAMESPACES = {"clock_arrival"}
+
 
 def check_files(root, results):
-    for path, level, what in expected_files():
+    for path, level, what in expected_files(shared_sdc_in(root)):
         full = os.path.join(root, path)
         if not os.path.isfile(full):
             results.append(("FAIL", f"missing {path} ({what})"))
         elif os.path.getsize(full) == 0:
             results.append(("FAIL", f"empty {path} ({what})"))
     if not any(verdict == "FAIL" for verdict, _ in results):
-        results.append(("PASS", f"files: all {len(expected_files())} there and not empty"))
+        results.append(("PASS", f"files: all {len(expected_files(shared_sdc_in(root)))} there and not empty"))
 
 
 def check_manifest(root, sums, results):
@@ -32,7 +55,7 @@ def check_manifest(root, sums, results):
     with open(path, newline="") as text:
         rows = {row["file"]: row for row in csv.DictReader(text)}
     faults = 0
-    for name, level, what in expected_files():
+    for name, level, what in expected_files(shared_sdc_in(root)):
         row = rows.get(name)
         full = os.path.join(root, name)
         if row is None:
@@ -130,8 +153,102 @@ def check_liberty(root, results):
                                         f"and directions"))
 
 
+def helper_names(path):
+    """Procedures defined outside any namespace, and namespaces, of the helper."""
+    procedures, namespaces = set(HELPER_PROCEDURES), set(HELPER_NAMESPACES)
+    if path is None:
+        return procedures, namespaces
+    with open(path) as text:
+        lines = text.read().splitlines()
+    depth, inside = 0, []
+    for line in lines:
+        procedure = re.match(r"\s*proc\s+(\S+)", line)
+        if procedure:
+            parts = procedure.group(1).lstrip(":").split("::")
+            if len(parts) > 1:
+                namespaces.add(parts[0])
+            elif not inside:
+                procedures.add(parts[0])
+        space = re.match(r"\s*namespace\s+eval\s+(\S+)\s*\{", line)
+        if space:
+            namespaces.add(space.group(1).lstrip(":"))
+            inside.append(depth)
+        depth += line.count("{") - line.count("}")
+        while inside and depth <= inside[-1]:
+            inside.pop()
+    return procedures, namespaces
+
+
+def sdc_commands(path):
+    """(line, command) for each command of a file, with continued lines joined and comments left out."""
+    commands = []
+    pending, start = "", 0
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            line = line.rstrip("\n")
+            if not pending:
+                if line.lstrip().startswith("#"):
+                    continue
+                start = number
+            if line.endswith("\\"):
+                pending += line[:-1] + " "
+                continue
+            for command in (pending + line).split(";"):
+                if command.strip():
+                    commands.append((start, command.strip()))
+            pending = ""
+    if pending.strip():
+        commands.append((start, pending.strip()))
+    return commands
+
+
+def check_sdc(root, helper, results):
+    """Every SDC holds SDC commands only, sources no file and names no procedure of the helper."""
+    try:
+        procedures, namespaces = helper_names(helper)
+    except OSError as error:
+        results.append(("FAIL", f"sdc: the helper {helper} can't be read ({error.strerror})"))
+        return
+    named = re.compile(r"(?<![\w:])(?:::)?(" + "|".join(sorted(procedures)) + r")(?![\w:])"
+                       r"|(?<![\w:])(?:::)?((?:" + "|".join(sorted(namespaces)) + r")::\w*)")
+    paths = sorted(os.path.join(level, name) for level in LEVELS if os.path.isdir(os.path.join(root, level))
+                   for name in os.listdir(os.path.join(root, level)) if name.endswith(".sdc"))
+    clean = 0
+    for path in paths:
+        faults = []
+        commands = sdc_commands(os.path.join(root, path))
+        for line, command in commands:
+            words = command.split()
+            if words[0] == "source" or re.search(r"\[\s*source\s", command):
+                faults.append(f"line {line} sources a file ({command[:80]})")
+            for match in named.finditer(command):
+                faults.append(f"line {line} names the helper's {match.group(1) or match.group(2)}")
+            if words[0] not in SDC_COMMANDS and words[:2] != ["set", "sdc_version"] and words[0] != "source":
+                faults.append(f"line {line} runs {words[0]}, which is no SDC command")
+        if not commands:
+            faults.append("no commands")
+        if faults:
+            shown = "; ".join(faults[:3]) + (f"; and {len(faults) - 3} more" if len(faults) > 3 else "")
+            results.append(("FAIL", f"sdc {path}: {shown}"))
+        else:
+            clean += 1
+    if not paths:
+        results.append(("FAIL", "sdc: the hand-off holds no SDC"))
+    elif clean == len(paths):
+        results.append(("PASS", f"sdc: all {len(paths)} SDCs are plain, with SDC commands only, no file sourced and "
+                                f"no procedure of the helper named"))
+
+
 def main(argv):
-    args = [arg for arg in argv[1:] if not arg.startswith("--")]
+    args, helper = [], None
+    rest = iter(argv[1:])
+    for arg in rest:
+        if arg == "--helper":
+            helper = next(rest, None)
+            if helper is None:
+                raise SystemExit(USAGE)
+        elif not arg.startswith("--"):
+            args.append(arg)
     if len(args) != 1:
         raise SystemExit(USAGE)
     root = args[0]
@@ -140,6 +257,7 @@ def main(argv):
     check_manifest(root, "--sizes-only" not in argv, results)
     check_pins(root, results)
     check_liberty(root, results)
+    check_sdc(root, helper, results)
     for verdict, text in results:
         print(f"{verdict} {text}")
     failed = sum(verdict == "FAIL" for verdict, _ in results)

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 import csv
+import os
 import re
 
 LEVELS = ("iwc_slice", "iwc_top")
 CORNERS = ("SS", "TT", "FF")
 SPEF_CORNERS = ("SS", "FF")
+SDC_CORNERS = ("SS", "FF")
 MODES = ("func", "shift")
 FLAT_CORNERS = ("ss", "ff")
 CONTEXTS = tuple(f"u_slice_{k}" for k in range(8))
@@ -22,8 +24,22 @@ def pin_table(level, edge):
     return f"{level}/{level}_pins_{edge}.csv"
 
 
-def expected_files():
-    """Every file of the hand-off, as (path under the hand-off, level, kind)."""
+def sdc_file(level, mode, corner=None):
+    return f"{level}/{level}_{mode}_{corner}.sdc" if corner else f"{level}/{level}_{mode}.sdc"
+
+
+def shared_sdc_in(root):
+    """The (level, mode) pairs whose SDC is handed off once for every corner."""
+    return {(level, mode) for level in LEVELS for mode in MODES
+            if os.path.isfile(os.path.join(root, sdc_file(level, mode)))}
+
+
+def expected_files(shared_sdc=()):
+    """Every file of the hand-off, as (path under the hand-off, level, kind).
+
+    A mode's SDC is one file a corner, or a single file for the (level, mode)
+    pairs in shared_sdc, whose SDC is the same at every corner.
+    """
     files = []
     for level in LEVELS:
         files.append((f"{level}/{level}.gds", level, "GDS, the final layout"))
@@ -34,11 +50,13 @@ def expected_files():
         for corner in SPEF_CORNERS:
             files.append((f"{level}/{level}_{corner}.spef", level, f"SPEF at {corner}"))
         for mode in MODES:
-            files.append((f"{level}/{level}_{mode}.sdc", level, f"SDC of mode {mode}"))
+            if (level, mode) in shared_sdc:
+                files.append((sdc_file(level, mode), level, f"SDC of mode {mode}, every corner"))
+                continue
+            for corner in SDC_CORNERS:
+                files.append((sdc_file(level, mode, corner), level, f"SDC of mode {mode} at {corner}"))
         for edge in PIN_EDGES[level]:
             files.append((pin_table(level, edge), level, f"pin order of the {edge} edge"))
-        files.append((f"{level}/sdc.tcl", level, "sign-off helper that the SDCs source (at_mean_arrival)"))
-    files.append(("iwc_slice/iwc_slice_budget.tcl", "iwc_slice", "budget that the slice SDCs source"))
     files.append(("iwc_slice/iwc_slice_budget.csv", "iwc_slice", "slice budget table"))
     files.append(("iwc_slice/iwc_slice_budget.rst", "iwc_slice", "slice budget table"))
     for mode in MODES:

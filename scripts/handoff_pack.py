@@ -11,15 +11,15 @@ import sys
 import handoff_budget
 import handoff_flat
 import handoff_pins
-from handoff_layout import CORNERS, FLAT_CORNERS, LEVELS, MODES, SPEF_CORNERS, expected_files, pin_table
+from handoff_layout import (CORNERS, FLAT_CORNERS, LEVELS, MODES, SDC_CORNERS, SPEF_CORNERS, expected_files,
+                            pin_table, sdc_file)
 
 USAGE = """usage: python3 scripts/handoff_pack.py sources SOURCES... [--layout-only]
        python3 scripts/handoff_pack.py flat-present SOURCES...
        python3 scripts/handoff_pack.py pack SOURCES... --out DIR"""
 
 SLICE_INSTANCES = 8
-HELPER_LINE = re.compile(r"^source\s+/opt/signoff/sdc\.tcl\s*$", re.M)
-HELPER_LOCAL = "source [file join [file dirname [info script]] sdc.tcl]"
+RETIRED = ("iwc_slice/sdc.tcl", "iwc_top/sdc.tcl", "iwc_slice/iwc_slice_budget.tcl")
 
 
 def made_by(kind):
@@ -28,12 +28,21 @@ def made_by(kind):
         "signoff": "make signoff (the sign-off run of the level)",
         "views": "make iwc_top-views",
         "flat": "make flat-timing (part of make signoff)",
+        "plain": "make handoff-sdc (part of make handoff)",
         "project": "the repository",
     }[kind]
 
 
-def source_map(args):
-    """{hand-off path: (source path, made by)} for the copied files."""
+def plain_sdc(args, level, mode, corner):
+    return f"{args.plain_sdc}/{level}_{mode}_{corner}.sdc"
+
+
+def source_map(args, shared_sdc=()):
+    """{hand-off path: (source path, made by)} for the copied files.
+
+    A (level, mode) in shared_sdc hands off its SS file alone, as the SDC of
+    every corner.
+    """
     sources = {}
     finals = {"iwc_slice": args.slice_final, "iwc_top": args.top_final}
     signoffs = {"iwc_slice": args.slice_signoff, "iwc_top": args.top_signoff}
@@ -48,9 +57,11 @@ def source_map(args):
         for corner in SPEF_CORNERS:
             sources[f"{level}/{level}_{corner}.spef"] = (f"{signoffs[level]}/parasitics/{corner}.spef", "signoff")
         for mode in MODES:
-            sources[f"{level}/{level}_{mode}.sdc"] = (f"{args.constraints}/{level}_{mode}.sdc", "project")
-        sources[f"{level}/sdc.tcl"] = (args.sdc_helper, "project")
-    sources["iwc_slice/iwc_slice_budget.tcl"] = (f"{args.constraints}/iwc_slice_budget.tcl", "project")
+            if (level, mode) in shared_sdc:
+                sources[sdc_file(level, mode)] = (plain_sdc(args, level, mode, SDC_CORNERS[0]), "plain")
+                continue
+            for corner in SDC_CORNERS:
+                sources[sdc_file(level, mode, corner)] = (plain_sdc(args, level, mode, corner), "plain")
     for mode in MODES:
         for corner in FLAT_CORNERS:
             name = f"flat_{mode}_{corner}"
@@ -65,6 +76,8 @@ def read_only_sources(args):
     return {
         "iwc_slice final DEF": (f"{args.slice_final}/iwc_slice.def", "final"),
         "iwc_top final DEF": (f"{args.top_final}/iwc_top.def", "final"),
+        "iwc_slice final database (read for the plain SDC)": (f"{args.slice_final}/iwc_slice.odb", "final"),
+        "iwc_top final database (read for the plain SDC)": (f"{args.top_final}/iwc_top.odb", "final"),
         "iwc_slice final SPEF (flow's, read by flat timing)": (f"{args.slice_final}/iwc_slice.spef", "final"),
         "iwc_top final SPEF (flow's, read by flat timing)": (f"{args.top_final}/iwc_top.spef", "final"),
         "iwc_slice sign-off report": (f"{args.slice_signoff}/report.json", "signoff"),
@@ -85,7 +98,7 @@ def missing(entries):
 def check_sources(args, layout_only):
     entries = list(source_map(args).items()) + list(read_only_sources(args).items())
     if layout_only:
-        entries = [(name, source) for name, source in entries if source[1] not in ("views", "flat")]
+        entries = [(name, source) for name, source in entries if source[1] not in ("views", "flat", "plain")]
     faults = missing(entries)
     for fault in faults:
         print(fault)
@@ -196,6 +209,31 @@ def check_views(args, faults):
                 faults.append(f"handoff: {path} is older than {source}; make iwc_top-views writes it again")
 
 
+def check_plain(args, faults):
+    """The plain SDC is no older than the final database it was resolved on."""
+    finals = {"iwc_slice": f"{args.slice_final}/iwc_slice.odb", "iwc_top": f"{args.top_final}/iwc_top.odb"}
+    for level in LEVELS:
+        for mode in MODES:
+            for corner in SDC_CORNERS:
+                path = plain_sdc(args, level, mode, corner)
+                if os.path.getmtime(path) < os.path.getmtime(finals[level]):
+                    faults.append(f"handoff: {path} is older than {finals[level]}; make handoff-sdc writes it again")
+
+
+def shared_sdc(args):
+    """The (level, mode) pairs whose plain SDC is the same at every corner, comments aside."""
+    shared = set()
+    for level in LEVELS:
+        for mode in MODES:
+            texts = set()
+            for corner in SDC_CORNERS:
+                with open(plain_sdc(args, level, mode, corner)) as text:
+                    texts.add(tuple(line for line in text if not line.startswith("#")))
+            if len(texts) == 1:
+                shared.add((level, mode))
+    return shared
+
+
 def check_flat(args, netlists, faults):
     """Flat timing ran on the final netlists handed off, and after their extraction."""
     top_instances = len(netlists["iwc_top"][1]) - SLICE_INSTANCES
@@ -231,19 +269,6 @@ def copy(source, target):
     return True
 
 
-def local_sdc(source, target):
-    """The SDC with its helper sourced from beside it."""
-    text = open(source).read()
-    text, count = HELPER_LINE.subn(HELPER_LOCAL, text)
-    if count != 1:
-        raise SystemExit(f"handoff: {source} does not source /opt/signoff/sdc.tcl once")
-    header = (f"# Hand-off copy of {source}: the one change is that sdc.tcl, the sign-off helper that gives\n"
-              f"# at_mean_arrival, is sourced from beside this file instead of /opt/signoff.\n")
-    os.makedirs(os.path.dirname(target), exist_ok=True)
-    with open(target, "w") as out:
-        out.write(header + text)
-
-
 def pack(args):
     if not check_sources(args, layout_only=False):
         return 1
@@ -255,6 +280,7 @@ def pack(args):
                                   notes)
     check_top_inputs(args, top_inputs, faults)
     check_views(args, faults)
+    check_plain(args, faults)
     check_flat(args, netlists, faults)
     for fault in faults:
         print(fault)
@@ -263,17 +289,29 @@ def pack(args):
         return 1
 
     out = args.out
-    copied = current = written = 0
-    sources = source_map(args)
+    shared = shared_sdc(args)
+    for level in LEVELS:
+        for mode in MODES:
+            form = "is the same at SS and FF and handed off once" if (level, mode) in shared else "differs by corner"
+            notes.append(f"{level}: the plain SDC of mode {mode} {form}")
+    sources = source_map(args, shared)
+
+    # An earlier packing may have left SDCs of another form, or the helper and
+    # budget that they sourced, so those go first.
+    stale = list(RETIRED)
+    for level in LEVELS:
+        for mode in MODES:
+            stale += [sdc_file(level, mode, corner) for corner in (None,) + SDC_CORNERS]
+    for path in stale:
+        if path not in sources and os.path.lexists(f"{out}/{path}"):
+            os.remove(f"{out}/{path}")
+    copied = current = 0
     for target, (source, kind) in sources.items():
-        if target.endswith(".sdc"):
-            local_sdc(source, f"{out}/{target}")
-            written += 1
-        elif copy(source, f"{out}/{target}"):
+        if copy(source, f"{out}/{target}"):
             copied += 1
         else:
             current += 1
-    print(f"handoff: {copied} files copied, {current} already up to date, {written} SDC copies written")
+    print(f"handoff: {copied} files copied, {current} already up to date")
 
     for level, definition in (("iwc_slice", f"{args.slice_final}/iwc_slice.def"),
                               ("iwc_top", f"{args.top_final}/iwc_top.def")):
@@ -286,7 +324,8 @@ def pack(args):
                          f"{out}/iwc_slice/iwc_slice_budget.rst"])
     handoff_flat.main(["handoff_flat.py", args.flat_tables, args.flat_logs, f"{out}/flat/flat_summary.txt"])
 
-    generated = {path for path, _, _ in expected_files()} - set(sources)
+    listed = expected_files(shared)
+    generated = {path for path, _, _ in listed} - set(sources)
     with open(f"{out}/SOURCES.txt", "w") as text:
         text.write("Sources of this hand-off (scripts/handoff_pack.py)\n\n")
         for key, value in vars(args).items():
@@ -295,18 +334,20 @@ def pack(args):
         text.write("\n" + "\n".join(notes) + "\n")
         text.write("\nSPEF: sign-off's own extraction of each final layout (SIGNOFF/parasitics/SS.spef and FF.spef).\n"
                    "Liberty of the top: written from the flow's extraction of the same layout (make iwc_top-views),\n"
-                   "as the slice's are. SDC: constraints/LEVEL_MODE.sdc, as sign-off reads them.\n")
+                   "as the slice's are. SDC: constraints/LEVEL_MODE.sdc read on the final database and SPEF at\n"
+                   "each corner, with the reference registers of the port delays picked there, and written back\n"
+                   "as plain SDC (make handoff-sdc).\n")
     with open(f"{out}/MANIFEST.csv", "w", newline="") as manifest:
         writer = csv.writer(manifest)
         writer.writerow(["file", "level", "what", "source", "bytes", "sha256"])
-        for path, level, what in expected_files():
+        for path, level, what in listed:
             if path in sources:
-                origin = sources[path][0] + (" (helper sourced from beside it)" if path.endswith(".sdc") else "")
+                origin = sources[path][0]
             else:
                 origin = "written by make handoff"
             full = f"{out}/{path}"
             writer.writerow([path, level, what, origin, os.path.getsize(full), sha256(full)])
-    print(f"handoff: {len(expected_files())} files listed in {out}/MANIFEST.csv; {len(generated)} written here")
+    print(f"handoff: {len(listed)} files listed in {out}/MANIFEST.csv; {len(generated)} written here")
     for note in notes:
         print(f"handoff: {note}")
     return 0
@@ -316,7 +357,7 @@ def main(argv):
     parser = argparse.ArgumentParser(description=USAGE, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("command", choices=["sources", "flat-present", "pack"])
     for name in ("slice-final", "top-final", "top-views", "slice-signoff", "top-signoff", "flat-tables",
-                 "flat-logs", "constraints", "sdc-helper"):
+                 "flat-logs", "constraints", "plain-sdc"):
         parser.add_argument(f"--{name}", required=True)
     parser.add_argument("--out")
     parser.add_argument("--layout-only", action="store_true")
