@@ -102,7 +102,9 @@ $(IWC_TOP_ECO1_FINISHED)/iwc_top.def $(IWC_TOP_ECO1_FINISHED)/iwc_top.odb $(IWC_
 
 # HOLD
 # As in release 1.0, on sign-off's extraction of the finished layout, whose
-# slack check fails on the very misses that this stage is for.
+# slack check fails on the very misses that this stage is for. Only the
+# ECO's registers are taken, each raised to 10 ps of hold at FF in
+# sign-off's own reckoning.
 ECO1_SIGNOFF_FINISHED := build/signoff/iwc_top_eco1-finished
 ECO1_PARASITICS := $(ECO1_SIGNOFF_FINISHED)/parasitics
 $(ECO1_PARASITICS)/SS.spef $(ECO1_PARASITICS)/FF.spef &: $(IWC_TOP_ECO1_FINISHED)/iwc_top.def \
@@ -112,7 +114,8 @@ $(ECO1_PARASITICS)/SS.spef $(ECO1_PARASITICS)/FF.spef &: $(IWC_TOP_ECO1_FINISHED
 	    --out $(ECO1_SIGNOFF_FINISHED) > $(IWC_TOP_ECO1)/logs/hold_parasitics.log 2>&1
 	test -s $(ECO1_PARASITICS)/SS.spef && test -s $(ECO1_PARASITICS)/FF.spef \
 	    || { tail -20 $(IWC_TOP_ECO1)/logs/hold_parasitics.log; exit 1; }
-ECO1_HOLD_ENV = $(IWC_TOP_ECO_ENV) ECO_PARASITICS=$(ECO1_PARASITICS) ECO_OWN_HOLD_TARGET=15
+ECO1_HOLD_ENV = $(IWC_TOP_ECO_ENV) ECO_PARASITICS=$(ECO1_PARASITICS) ECO_SIGNOFF_HOLD_TARGET=10 \
+    ECO_SCAN_EN_GROUP=16 ECO_SCAN_EN_BUFFER=BUFx4_ASAP7_75t_R
 $(IWC_TOP_ECO1_STAMPS)/hold_settings: FORCE
 	@$(call settings_stamp,$(ECO1_HOLD_ENV))
 eco1-hold: $(IWC_TOP_ECO1_FINAL)/iwc_top.def
@@ -189,3 +192,11 @@ eco1-checks: $(IWC_TOP_ECO1_FINAL)/iwc_top.def $(ECO1_DESIGN)
 	    TARGETS_TOP_BLOCK_LEF=$(IWC_SLICE)/final/iwc_slice.lef
 	$(IWC_TOP_ENV) DEF_FILE=$(IWC_TOP_ECO1_FINAL)/iwc_top.def openroad -no_init -no_splash -exit \
 	    scripts/check_top_floorplan.tcl
+
+# PICTURE
+# The south region of the ECO'd top, with the added cells highlighted.
+.PHONY: eco1-image
+eco1-image: $(IWC_TOP_ECO1_FINAL)/iwc_top.def
+	mkdir -p doc/figures
+	DEF_FILE=$< BLOCK_LEF=$(IWC_SLICE_VIEWS)/iwc_slice.lef IMAGE=doc/figures/iwc_top_eco1_south.png IMAGE_WIDTH=1200 \
+	    IMAGE_AREA="0 0 353.646 96" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/iwc_top_eco1/image.tcl

@@ -279,60 +279,76 @@ close $clock_report
 puts "eco1: [dict size $leaf_use] leaf nets clock the new flops"
 
 # SCAN
-# The new flops are stitched, in a serpentine from south to north, behind the
-# nearest clk_core chain flop whose next stage hangs on its QN directly. Each
-# new SE takes that flop's scan enable net.
-set center_x 0.0
-set center_y 0.0
-foreach flop $new_flops {
-    lassign [$flop getLocation] x y
-    set center_x [expr {$center_x + $x / double([llength $new_flops])}]
-    set center_y [expr {$center_y + $y / double([llength $new_flops])}]
+# Each group of new flops, the port registers and the counters, is stitched
+# in a serpentine from south to north behind the nearest clk_core chain flop
+# whose next stage hangs on its QN directly, so that no hop crosses the south
+# region. Each new SE takes that flop's scan enable net.
+proc stitch_group {flops} {
+    set center_x 0.0
+    set center_y 0.0
+    foreach flop $flops {
+        lassign [$flop getLocation] x y
+        set center_x [expr {$center_x + $x / double([llength $flops])}]
+        set center_y [expr {$center_y + $y / double([llength $flops])}]
+    }
+    set host ""
+    set host_next ""
+    set host_distance 1e18
+    foreach inst $::start_cells {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {$clock_net eq "NULL" || ![dict exists $::leaves [$clock_net getName]]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+        if {$distance >= $host_distance} continue
+        set next ""
+        foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+            set other [$iterm getInst]
+            if {[string match SDFH* [[$other getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+                set next $iterm
+            }
+        }
+        if {$next eq ""} continue
+        set host $inst
+        set host_next $next
+        set host_distance $distance
+    }
+    if {$host eq ""} {
+        error "eco1: no chain flop to stitch behind"
+    }
+    set keyed {}
+    foreach flop $flops {
+        lassign [$flop getLocation] x y
+        set band [expr {int($y / (5.4 * $::dbu))}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] [$flop getName] $flop]
+    }
+    set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {lindex $entry 3}]
+    set previous [[$host findITerm QN] getNet]
+    set scan_enable [[$host findITerm SE] getNet]
+    lappend ::touched [$previous getName] [$scan_enable getName]
+    foreach flop $order {
+        [$flop findITerm SI] connect $previous
+        [$flop findITerm SE] connect $scan_enable
+        set previous [[$flop findITerm QN] getNet]
+    }
+    set next_inst [$host_next getInst]
+    $host_next disconnect
+    $host_next connect $previous
+    puts [format "eco1: %d flops stitched between %s and %s, %.1f um from the host" [llength $order] \
+        [$host getName] [$next_inst getName] [microns $host_distance]]
 }
-set host ""
-set host_next ""
-set host_distance 1e18
-foreach inst $start_cells {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[[$inst findITerm CLK] getNet] eq "NULL" || ![dict exists $leaves [[[$inst findITerm CLK] getNet] getName]]} continue
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
-    if {$distance >= $host_distance} continue
-    set next ""
-    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
-        set other [$iterm getInst]
-        if {[string match SDFH* [[$other getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-            set next $iterm
+
+foreach kind {port core} {
+    set group {}
+    foreach flop $new_flops {
+        if {[dict get $flop_kind [$flop getName]] eq $kind} {
+            lappend group $flop
         }
     }
-    if {$next eq ""} continue
-    set host $inst
-    set host_next $next
-    set host_distance $distance
+    if {[llength $group]} {
+        stitch_group $group
+    }
 }
-if {$host eq ""} {
-    error "eco1: no chain flop to stitch behind"
-}
-set band_height 5.4
-set keyed {}
-foreach flop $new_flops {
-    lassign [$flop getLocation] x y
-    set band [expr {int($y / ($band_height * $dbu))}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] [$flop getName] $flop]
-}
-set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {lindex $entry 3}]
-set previous [[$host findITerm QN] getNet]
-set scan_enable [[$host findITerm SE] getNet]
-lappend touched [$previous getName] [$scan_enable getName]
-foreach flop $order {
-    [$flop findITerm SI] connect $previous
-    [$flop findITerm SE] connect $scan_enable
-    set previous [[$flop findITerm QN] getNet]
-}
-set next_inst [$host_next getInst]
-$host_next disconnect
-$host_next connect $previous
-puts "eco1: [llength $order] flops stitched between [$host getName] and [$next_inst getName]"
 global_connect
 
 # DEAD LOGIC

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. iwc_top setup.tcl]
 set reports $::env(REPORTS_DIR)
 set final $::env(FINAL_DIR)
 file mkdir $final
@@ -61,39 +61,88 @@ proc hold_slack {pin} {
 report_eco "before"
 
 # HOLD ENDS
-# Ends behind an input port are taken as in release 1.0. Their reference
-# register is chosen when the constraints are read, here before the
-# parasitics, and sign-off chooses it on its extracted tree. At FF this
-# session's reference clock comes 22.7 ps later than sign-off's, and hold
-# reads that much higher, so the target is in this session's reckoning. The
-# registers that the ECO added or gave new cones are taken too, against a
-# target of their own, with the whole chain of any path that reaches them.
+# Only the registers that the ECO added or gave new cones are taken; the
+# start's own ends keep the hold of release 1.0. Ends behind input ports are
+# timed against a reference register that this session picks from its own
+# clock arrivals when the constraints are read, and the new sinks moved that
+# pick, so this session's hold there differs from sign-off's by an offset
+# that is not known ahead. Each end therefore takes sign-off's own hold slack
+# at FF from its extraction of the finished layout, in both modes, and is
+# raised by the shortfall against ECO_SIGNOFF_HOLD_TARGET, measured as a rise
+# of this session's slack. Sign-off lists its worst ends of each path group,
+# and an end it does not list must lie above the last one listed, which must
+# itself meet the target.
 source $::env(ECO_EDITS)
 set eco_registers_touched [dict create]
 foreach register $eco_registers {
+    dict set eco_registers_touched [string map {"[" "\\[" "]" "\\]"} [lindex $register 0]] 1
     dict set eco_registers_touched [lindex $register 0] 1
 }
 foreach end $eco_ends {
     dict set eco_registers_touched [lindex $end 0] 1
 }
-set target $::env(ECO_HOLD_TARGET)
+set signoff_target $::env(ECO_SIGNOFF_HOLD_TARGET)
+set shortfall [dict create]
+foreach mode {func shift} {
+    set report_file [file join [file dirname $::env(ECO_PARASITICS)] timing $mode FF hold.rpt]
+    set report [open $report_file]
+    set text [read $report]
+    close $report
+    set endpoint ""
+    set listed 0
+    set last {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^Endpoint: (\S+)} $line -> endpoint]} continue
+        if {[regexp {^\s+(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> value]} {
+            if {$endpoint eq ""} {
+                error "eco1: a slack without its endpoint in $report_file"
+            }
+            set slack_ps [expr {$value * 1000.0}]
+            lappend last $slack_ps
+            incr listed
+            if {[dict exists $eco_registers_touched $endpoint] && $slack_ps < $signoff_target} {
+                set need [expr {$signoff_target - $slack_ps}]
+                if {![dict exists $shortfall $endpoint] || [dict get $shortfall $endpoint] < $need} {
+                    dict set shortfall $endpoint $need
+                }
+            }
+            set endpoint ""
+        }
+    }
+    if {$listed == 0} {
+        error "eco1: no hold path read from $report_file"
+    }
+    # Each path group is listed from its worst end up, so the last end of a
+    # group is where the next slack drops or the list ends.
+    set group_ends {}
+    for {set i 0} {$i < [llength $last]} {incr i} {
+        if {$i == [llength $last] - 1 || [lindex $last [expr {$i + 1}]] < [lindex $last $i]} {
+            lappend group_ends [lindex $last $i]
+        }
+    }
+    set least_unlisted [tcl::mathfunc::min {*}$group_ends]
+    if {$least_unlisted < $signoff_target} {
+        error "eco1: sign-off's $mode hold report ends at [format %.1f $least_unlisted] ps, below the target, so ends it does not list may miss it"
+    }
+    puts [format "eco1: %s hold at FF read from sign-off, %d ends listed, worst %.1f ps" $mode $listed \
+        [tcl::mathfunc::min {*}$last]]
+}
 set ends {}
-set eco_end_count 0
-foreach path [find_timing_paths -path_delay min -corner ff -slack_max $target -group_path_count 1000 \
-        -endpoint_path_count 1] {
-    set pin [$path pin]
-    set cell [get_full_name [get_cells -of_objects $pin]]
-    if {[[sta::get_property $path startpoint] is_top_level_port]} {
-        lappend ends [get_full_name $pin]
-    } elseif {[dict exists $eco_registers_touched $cell] && [sta::time_sta_ui [$path slack]] < $::env(ECO_OWN_HOLD_TARGET)} {
-        lappend ends [get_full_name $pin]
-        incr eco_end_count
+set rise_needed [dict create]
+dict for {register need} $shortfall {
+    foreach pin [get_pins -quiet $register/D] {
+        set name [get_full_name $pin]
+        lappend ends $name
+        dict set rise_needed $name $need
+        puts [format "eco1: %s needs %.1f ps more hold at FF" $name $need]
     }
 }
 set ends [lsort -unique $ends]
-puts "eco1: [llength $ends] ends under target at FF, $eco_end_count of them at the ECO's registers"
-report_checks -corner ff -path_delay min -to [get_pins $ends] -group_path_count 20 -format full_clock_expanded \
-    -digits 1 > $reports/eco1_hold_before.rpt
+puts "eco1: [llength $ends] ECO ends under [format %.1f $signoff_target] ps of hold in sign-off's reckoning"
+if {[llength $ends]} {
+    report_checks -corner ff -path_delay min -to [get_pins $ends] -group_path_count 20 -format full_clock_expanded \
+        -digits 1 > $reports/eco1_hold_before.rpt
+}
 
 # INCREMENTAL ROUTING
 # The fill is taken out for room, and the global router follows the edits
@@ -114,7 +163,7 @@ set index 0
 foreach end $ends {
     set slack [hold_slack $end]
     set chain 0
-    set end_target [expr {[dict exists $eco_registers_touched [get_full_name [get_cells -of_objects [get_pins $end]]]] ? $::env(ECO_OWN_HOLD_TARGET) : $target}]
+    set end_target [expr {$slack + [dict get $rise_needed $end]}]
     while {$slack < $end_target && $chain < 4} {
         set pin [get_pins $end]
         lappend touched [get_full_name [get_nets -of_objects $pin]]
@@ -133,6 +182,51 @@ foreach end $ends {
     }
 }
 puts "eco1: [llength $added] hold buffers added"
+
+# ECO DRIVES
+# A stall flop sends its sample to its counter in the register block, about
+# 190 um away, so the new port registers take the strongest flop of their
+# family. The new flops' scan enables hang on the scan_en leaf of the flop
+# that their chain segment follows, which 64 more pins overload, so each
+# group of at most ECO_SCAN_EN_GROUP of them gets a buffer of its own from
+# that net.
+set eco_drive_resized {}
+set scan_en_loads [dict create]
+foreach register $eco_registers {
+    lassign $register name master clock kind connections
+    set inst [$block findInst [string map {"[" "\\[" "]" "\\]"} $name]]
+    if {$inst eq "NULL"} {
+        error "eco1: the new flop $name is missing"
+    }
+    set scan_enable [[$inst findITerm SE] getNet]
+    dict lappend scan_en_loads [$scan_enable getName] $name
+    if {$kind ne "port"} continue
+    if {![regexp {^SDFHx[0-9]+(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> library]} {
+        error "eco1: the new flop $name is a [[$inst getMaster] getName]"
+    }
+    $inst swapMaster [[ord::get_db] findMaster SDFHx4$library]
+    lappend eco_drive_resized [$inst getName]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend touched [[$iterm getNet] getName]
+        }
+    }
+    puts "eco1: $name sized to SDFHx4$library"
+}
+set scan_en_buffers 0
+dict for {net_name names} $scan_en_loads {
+    for {set first 0} {$first < [llength $names]} {incr first $::env(ECO_SCAN_EN_GROUP)} {
+        set group [lrange $names $first [expr {$first + $::env(ECO_SCAN_EN_GROUP) - 1}]]
+        set pins [lmap name $group {get_pins $name/SE}]
+        lappend touched $net_name
+        insert_buffer -buffer_cell $::env(ECO_SCAN_EN_BUFFER) -load_pins $pins \
+            -buffer_name eco1_scan_en_$scan_en_buffers -net_name eco1_scan_en_net_$scan_en_buffers
+        lappend added eco1_scan_en_$scan_en_buffers
+        lappend touched eco1_scan_en_net_$scan_en_buffers
+        incr scan_en_buffers
+    }
+}
+puts "eco1: [llength $eco_drive_resized] port registers sized up, $scan_en_buffers scan enable buffers added"
 
 # PORT BUFFERS
 # Sign-off wants a buffer or an inverter between every input port and any
@@ -220,6 +314,7 @@ puts "eco1: [llength $resized] drivers sized up for slew"
 # PLACEMENT
 # Only the new buffers and the resized drivers may move, so that no other
 # routed cell has to be rerouted.
+set resized [concat $resized $eco_drive_resized]
 set locked {}
 foreach inst $unchanged {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized [$inst getName]] < 0} {
@@ -289,8 +384,10 @@ proc report_mode {mode ends} {
         -fields {slew cap input_pins fanout} -digits 1 > $reports/eco1_${mode}_setup.rpt
     report_checks -corner ff -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 \
         > $reports/eco1_${mode}_hold.rpt
-    report_checks -corner ff -path_delay min -to [get_pins $ends] -group_path_count 20 \
-        -format full_clock_expanded -digits 1 > $reports/eco1_${mode}_hold_ends.rpt
+    if {[llength $ends]} {
+        report_checks -corner ff -path_delay min -to [get_pins $ends] -group_path_count 20 \
+            -format full_clock_expanded -digits 1 > $reports/eco1_${mode}_hold_ends.rpt
+    }
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco1_${mode}_electrical.rpt
     report_eco "mode $mode"
 }
