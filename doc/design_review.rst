@@ -209,3 +209,67 @@ again in the release runs (run 030). The protocol models named are run by
        lines, within the 2 to 6 that the requirements accept.
      - ``test=one_slice`` at 500 lines per 1,000 cycles, and ``test=stalls``.
        Both pass (501).
+
+ECO 1 review
+------------
+
+The ECO of release 1.1 (drain stall counters) was reviewed in the same way,
+against the requirements, the specification's ECO section and the released
+design's documents and RTL. Three of its four findings are fixed in the
+specification and one is not taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A read of 0x30: the register port's list of core addresses holds 0x10
+       to 0x2C only, so at the next ``clk_reg`` edge it answers with
+       ``reg_ack`` and ``reg_err`` 1, and ``core_req`` never rises. The new
+       counters could never be read.
+     - high
+     - The patch adds 0x30 and 0x34 to the port's list of core addresses, and
+       the cones of the port's state, acknowledge, error, read data, request
+       and held request fields are copied with the core's.
+     - ``test=stalls`` reads both counters after the stalled windows and
+       expects the bench's own count exactly with ``reg_err`` 0;
+       ``test=resets`` reads 0x30 in the first cycle after each reset. Both
+       pass on the patched RTL, and every run fails on the 1.0 RTL with the
+       patched bench.
+   * - E2
+     - The frozen exceptions named only the added cells, but the ECO removes
+       the gates of the old cones, and the frozen placement rule counts a
+       removed start cell as a change.
+     - high
+     - The exceptions name the removed cells too, with a reason, and the
+       ECO's targets bound the cells removed beside those added and moved.
+     - The ECO's sign-off run: frozen check with its exceptions, and the
+       three goals.
+   * - E3
+     - The ECO's configuration would fail the lock check without a locked
+       limits file of its own name.
+     - not taken
+     - The lock check asks for a locked limits file of a configuration's own
+       name only where one exists. The ECO's configuration includes the
+       locked top limits unchanged, which is what "the same limits" asks, and
+       its targets belong to the change, not to the block's specification.
+     - ``signoff run signoff/iwc_top_eco1.toml --only lock`` from the working
+       copy passes.
+   * - E4
+     - Documents frozen with the RTL would say that 0x30 holds no register,
+       that there are four counters, and would list only the 1.0 ready
+       endpoints and chain lengths. A bench written from them fails on the
+       1.1 netlist.
+     - medium
+     - The documents describe 1.1 and say what differs in 1.0: the register
+       table and reserved addresses ("Ronaldsay-IWC interface", section
+       "Register port"), the ready paths and the ECO ("Ronaldsay-IWC
+       specification"), and the chain lengths ("Ronaldsay-IWC integration
+       notes").
+     - The patched bench, written from the updated interface section, in
+       sign-off's gate simulation of the ECO's final netlist.

@@ -279,12 +279,23 @@ Addr Name             Where Access Fields
 0x24 ``DRAINS_LLC``   core  RO     lines accepted at ``llc``
 0x28 ``DRAINS_MEM``   core  RO     lines accepted at ``mem``
 0x2C ``FEEDBACK``     core  RO     records accepted at ``fb``
+0x30 ``LLC_STALLS``   core  RO     cycles with ``llc_valid`` 1 and ``llc_ready``
+                                   0
+0x34 ``MEM_STALLS``   core  RO     cycles with ``mem_valid`` 1 and ``mem_ready``
+                                   0
 ==== ================ ===== ====== ============================================
 
-The four counters are 32 bits, wrap, and are cleared by a core reset. A read
+The six counters are 32 bits, wrap, and are cleared by a core reset. A read
 returns the count at some cycle between the request and the acknowledge.
+Each ready is sampled beside its output queue's port register, and the stall
+counters count that sample, so they lag the port by one cycle and are exact
+once the port stops stalling.
 ``CONTROL`` is applied to every slice and should be changed only while no
 writes are in flight.
+
+Release 1.0 has no stall counters. In it 0x30 and 0x34 hold no register, so
+an access to them ends with ``reg_err`` 1 and reads 0, and the register map
+has four counters. Nothing else in the map differs between the releases.
 
 Flush
 ~~~~~

@@ -263,7 +263,8 @@ only after it has seen the request low since its own reset. The core flip-flop
 their init sweeps. Seen through a synchronizer in ``clk_reg``, it makes pending
 and new accesses to core registers end with ``reg_err``. The core holds
 ``CONTROL`` (sent to the slices as ``cfg_predict_en`` and ``cfg_dead_thresh``),
-the four counters and the flush sequence. The crossings are listed in `Clocks
+the six counters (four in release 1.0, see `ECO 1: drain stall counters
+(release 1.1)`_) and the flush sequence. The crossings are listed in `Clocks
 and crossings`_.
 
 Pipeline and latency
@@ -796,3 +797,70 @@ four-state simulation after reset          no control output unknown
 floorplan and scan rules, in CI            utilization, keep-outs, pin sides,
                                            macro orientation, chains, layers
 ========================================== =====================================
+
+ECO 1: drain stall counters (release 1.1)
+-----------------------------------------
+
+Release 1.1 adds ``LLC_STALLS`` (0x30) and ``MEM_STALLS`` (0x34), two
+read-only core counters of the cycles in which a drain port is back-pressured
+("Ronaldsay-IWC interface", section "Register port"). Release 1.0 is signed
+off and handed over, so the change is made as a functional ECO on the 1.0
+top's final database. The slice is not touched.
+
+Structure
+~~~~~~~~~
+
+* Each output queue samples ``port_valid & ~port_ready`` into one new flop,
+  ``u_queue_llc.stall`` and ``u_queue_mem.stall``, beside its port register.
+  The added load on ``llc_ready`` and ``mem_ready`` is that flop's input.
+* The register core counts each sample with the same byte-wise counter as the
+  other four counters (``u_stalls_llc``, ``u_stalls_mem``), and its decode and
+  read mux gain indices 0xC and 0xD.
+* The register port's list of core addresses gains 0x30 and 0x34, so the
+  cones of its state, acknowledge, error, read data, request and held request
+  fields change. The crossing's scheme and signals are as in 1.0.
+
+Method
+~~~~~~
+
+The RTL, testbench and scripts of 1.0 stay as they are, and ``make signoff``
+still builds 1.0. The RTL and bench changes are the patches in ``eco/``,
+which make applies to a copy under ``build/eco1/src``. The patched top is
+synthesized with the 1.0 settings, and ``make eco1-final`` then runs these
+stages on the 1.0 top's final database:
+
+1. Cones. Both syntheses are simulated over random leaf values, and every
+   register input whose values differ is a changed end. Random values miss a
+   difference that needs a rare input, so the old synthesis with the new
+   cones copied in is proved against the new synthesis, register by
+   register, and the ends that the proof finds different are added. The
+   second round passed.
+2. Edit. The changed ends' new cones and the new flops are copied into the
+   database (register names match, gate and net names do not), and the old
+   cone gates that lose every load are removed, repair and hold buffers
+   included.
+3. Placement. Each new cell starts at the mean of its neighbours, and is
+   legalized with every start cell locked. A new port register follows its
+   input side, so that it sits beside its port stage.
+4. Clocks. Each stall flop joins the nearest clock leaf whose flops see the
+   clock within 10 ps of the mean at the port registers. The counter flops
+   join the nearest leaves of the register block, as their neighbours do. A
+   leaf takes at most five new flops.
+5. Scan. The new flops are stitched in a serpentine behind the nearest
+   ``clk_core`` chain flop.
+6. Routing. The touched nets are rerouted incrementally, and the 1.0 finish
+   stage fills and checks the layout. The hold stage of 1.0 then runs on
+   sign-off's extraction, with the ECO's own registers added to its ends.
+   The GDS merge and the views are those of 1.0.
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO's own targets follow from the synthesized delta. The new synthesis
+has 605 gates in the changed cones and 66 new flops, so at least 671 cells are
+added. The hold and port buffers of the hold stage come on top, and we allow
+10% for them, so at most 738 cells are added. In the old synthesis 238 gates
+lose every load when the ends move. The layout's old cones also hold repair
+and hold buffers, and we allow 25% for them, so 238 to 297 cells are
+removed. No start cell may move. Sign-off's frozen check measures the three
+figures, and the configuration bounds them as goals.

@@ -31,3 +31,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 028,2026-12-21,234d87e,iwc_top,signoff,0.120,0.000,0.0112,0,0,22488,138721,closing run from a clean clone (make signoff): SIGNOFF PASS 28 checks; drop 1.20% VDD and 1.28% VSS; power 516.6 mW; every project check passes; flat least setup +172.9 and hold +25.3 ps; 144 minutes
 030,2026-12-21,1dde773,iwc_slice,release,0.093,0.000,0.009,0,0,4262,23857,signoff --release on the layout of run 028: SIGNOFF PASS 28 checks; record within 2%; slice mutants 96.7% and 100%
 030,2026-12-21,1dde773,iwc_top,release,0.120,0.000,0.0112,0,0,22488,138721,signoff --release on the layout of run 028: SIGNOFF PASS 29 checks; record within 2%; 121 minutes; release 1.0 tagged v1.0
+031,2026-12-21,e7fcb17-dirty,iwc_slice,signoff,0.093,0.000,0.009,0,0,4262,23857,release 1.0 rebuilt on a new machine: same layouts as run 028 (top 138721 placed cells with 33 hold buffers); slice SIGNOFF PASS 29 checks with the record within 2%
+032,2026-12-21,e7fcb17-dirty,iwc_top,function,,,,,,,,ECO 1 patches: bench 16 of 16 on the patched RTL and all twelve runs failing on the 1.0 RTL; coverage 100% lines and 99.7% branches; mutants 96.7% and 95% (101 masked at the ports by the gearbox)

@@ -44,11 +44,15 @@ in `runs/runs.csv`. Figures that rest on the abstract SRAM views
 
 ### Size
 
-| Level | Specification's estimate | Synthesized | Placed, with tree, hold and repair buffers |
+| Level | Specification's estimate | Synthesized (sign-off's `synth_cells`) | Placed, with tree, hold and repair buffers |
 |---|---|---|---|
 | Slice | 22,000 | 16,805 | 23,857 |
-| Top | 17,000 | 89,825 | 138,721 |
-| Eight slices and the top | about 193,000 as placed | 224,265 | 329,577 |
+| Top | 17,000 | 89,900 | 138,721 |
+| Eight slices and the top | about 193,000 as placed | 224,340 | 329,577 |
+
+The synthesized figures are sign-off's `synth_cells`, which counts every
+cell of the synthesized netlist. Its `logic_cells`, which leaves out buffers
+and ties and is what the size check bounds, is 89,825 for the top.
 
 The top is five times its estimate because it holds the buffering that two
 lines per cycle needs: of its 33,667 flip-flops, 20,676 are in the four
@@ -172,13 +176,21 @@ The hand-off for chip integration is built from a clean checkout in two steps:
     make handoff
 
 `make signoff` rebuilds both levels from their sources, signs each off and
-runs the project's checks (about 2.5 hours on 12 threads, run 028). `make
+runs the project's checks. On 12 threads it took 144 minutes in run 028 and
+265 minutes in another clean run of commit `e7fcb17`, so allow 2.5 to 4.5
+hours. `make
 handoff` then packs `build/handoff` from those final files without running a
 stage again: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF
-and the SDC of each mode for both levels, the slice budget table, the pin
-orders, and the flat timing reports with one line per context. `make
-handoff-check` checks it. The integration notes (`doc/integration.rst`)
-describe what each view holds.
+and plain SDC of each mode at SS and FF for both levels, the slice budget
+table, the pin orders, and the flat timing reports with one line per context.
+`make handoff-check` checks it, and `make handoff-sdc-arcs` compares the port
+timing of the plain SDC with that of the project's constraints. The
+integration notes (`doc/integration.rst`) describe what each view holds.
+
+Release 1.1 is packed into `build/handoff-eco1` by `make handoff-eco1`, from
+the ECO'd top's final files in `build/iwc_top_eco1/final` and its sign-off run
+in `build/signoff/iwc_top_eco1`, with the slice of release 1.0.
+`make handoff-eco1-check` and `make handoff-eco1-sdc-arcs` check it.
 
 ## Release
 
