@@ -397,13 +397,17 @@ in the south region beside the scan pins.
 ====== ============ ================================= ================ ======= ===================
 Chain  Clock        Ports                             Flip-flops       Lockups At the output
 ====== ============ ================================= ================ ======= ===================
-0 to 7 ``clk_core`` ``scan_in[k]`` to ``scan_out[k]`` 11,480 to 11,486 1       inverted on even
+0 to 7 ``clk_core`` ``scan_in[k]`` to ``scan_out[k]`` 11,480 to 11,549 1       inverted on even
                                                                                chains, true on odd
 8      ``clk_reg``  ``scan_in[8]`` to ``scan_out[8]`` 53               0       inverted
 ====== ============ ================================= ================ ======= ===================
 
-The counts come from the shift simulation of the final netlist of run 028,
-with 91,931 scan flip-flops in all. Chain k runs through the lower half of its south column and half of
+The counts come from the shift simulation of the final netlist of release
+1.1, with 91,997 scan flip-flops in all. The ECO of release 1.1 added its 66
+flops to two chains: the two stall flops to chain 1 (11,488) and the 64
+counter flops to chain 6 (11,549). The other chains are as in release 1.0,
+where chains 1 and 6 held 11,486 and 11,485 (run 028), with 91,931 scan
+flip-flops in all. Chain k runs through the lower half of its south column and half of
 the station beside ``u_slice_k``, enters the slice through the lockup latch
 ``scan_lockup_k``, passes both slice chains in series, and returns through the
 upper half of its south column. The lockup latch (``DLLx1``, on the top's

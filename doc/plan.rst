@@ -864,3 +864,32 @@ lose every load when the ends move. The layout's old cones also hold repair
 and hold buffers, and we allow 25% for them, so 238 to 297 cells are
 removed. No start cell may move. Sign-off's frozen check measures the three
 figures, and the configuration bounds them as goals.
+
+Ready paths and port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stall flops add one flop input to each ready, beside the output queue's
+port register. The worst ready paths still end in the scheduler, as in 1.0.
+Both layouts are timed with their own extraction against the 1.0 top's plain
+SDC of each corner, so that the reference registers of the port budgets are
+the same in both (``make eco1-ready-paths``).
+
+============= ===== ====== ================================= ===== ============ ============
+Port          Check Corner Endpoint                          Cells 1.0 (ps)     1.1 (ps)
+============= ===== ====== ================================= ===== ============ ============
+``llc_ready`` setup SS     ``u_scheduler.eligible_llc[5]``   14    +119.9       +114.6
+``mem_ready`` setup SS     ``u_scheduler.eligible_mem[7]``   15    +135.5       +132.9
+``llc_ready`` hold  FF     ``u_scheduler.credit_llc[1]``     6     +13.3        +16.3
+``mem_ready`` hold  FF     ``u_scheduler.credit_mem[2]``     6     +9.3         +7.9
+============= ===== ====== ================================= ===== ============ ============
+
+In sign-off's own reckoning of the finished ECO, the stall flops were the
+two worst hold ends (+3.0 ps for ``mem_ready`` and +10.3 ps for ``llc_ready``
+at FF), so the hold stage raised ``u_queue_mem.stall`` by one buffer to the
+10 ps target. Both stall flops hang on one clock leaf, whose flops saw the
+clock 6.3 ps after the port registers' mean in the start layout. On the
+final layout they see it at SS +3.2 ps (``u_queue_llc.stall``) and +4.8 ps
+(``u_queue_mem.stall``) from the mean of every ``clk_core`` register, against
++3.5 ps and +3.1 ps for the two port registers beside them. The counter
+flops hang on the nearest leaves of the register block, whose flops see the
+clock 4.8 to 21.4 ps before that mean, as their neighbours do.

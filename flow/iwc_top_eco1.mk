@@ -194,9 +194,33 @@ eco1-checks: $(IWC_TOP_ECO1_FINAL)/iwc_top.def $(ECO1_DESIGN)
 	    scripts/check_top_floorplan.tcl
 
 # PICTURE
-# The south region of the ECO'd top, with the added cells highlighted.
+# The south region of the ECO'd top, with the added cells highlighted. The
+# highlight needs the GUI, which runs offscreen here.
 .PHONY: eco1-image
 eco1-image: $(IWC_TOP_ECO1_FINAL)/iwc_top.def
 	mkdir -p doc/figures
 	DEF_FILE=$< BLOCK_LEF=$(IWC_SLICE_VIEWS)/iwc_slice.lef IMAGE=doc/figures/iwc_top_eco1_south.png IMAGE_WIDTH=1200 \
-	    IMAGE_AREA="0 0 353.646 96" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/iwc_top_eco1/image.tcl
+	    IMAGE_AREA="0 0 353.646 96" QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/iwc_top_eco1/image.tcl
+
+# READY PATHS
+# The drain port readys' worst setup paths at SS and hold paths at FF, before
+# the ECO and after it, on each final layout with its own extraction, and the
+# clock arrival of the port registers beside them. Both layouts are timed
+# against the 1.0 top's plain SDC of each corner, whose reference registers
+# the ECO does not move, so that the two read alike.
+ECO1_READY_REGISTERS := u_queue_llc.stall$$_SDFF_PP0_ u_queue_mem.stall$$_SDFF_PP0_ \
+    u_queue_llc.port_valid$$_SDFF_PP0_ u_queue_mem.port_valid$$_SDFF_PP0_
+ECO1_READY_SDC = build/checks/handoff/sdc/iwc_top_func_$(1).sdc
+eco1_ready_layout = $(if $(filter 1.0,$(1)),$(IWC_TOP_FINAL),$(IWC_TOP_ECO1_FINAL))
+.PHONY: eco1-ready-paths
+eco1-ready-paths: $(IWC_TOP_ECO1_FINAL)/iwc_top.def
+	$(MAKE) --no-print-directory handoff-sdc
+	mkdir -p $(ECO1_CHECKS)
+	$(foreach release,1.0 1.1,$(foreach check,setup hold,$(IWC_TOP_ENV) \
+	    INPUT_DB=$(call eco1_ready_layout,$(release))/iwc_top.odb SPEF=$(call eco1_ready_layout,$(release))/iwc_top.spef \
+	    SDC_FILE=$(call ECO1_READY_SDC,$(if $(filter setup,$(check)),SS,FF)) READY_CHECK=$(check) \
+	    READY_OUT=$(ECO1_CHECKS)/ready_$(check)_$(release).txt READY_REGISTERS='$(ECO1_READY_REGISTERS)' \
+	    $(PNR) scripts/ready_paths.tcl > $(ECO1_CHECKS)/ready_$(check)_$(release).log 2>&1 \
+	    || { tail -20 $(ECO1_CHECKS)/ready_$(check)_$(release).log; exit 1; };))
+	$(foreach release,1.0 1.1,echo "release $(release)"; cat $(ECO1_CHECKS)/ready_setup_$(release).txt \
+	    $(ECO1_CHECKS)/ready_hold_$(release).txt;)

@@ -10,9 +10,13 @@ read_def $::env(DEF_FILE)
 select -type Inst -name "eco1_*" -highlight 0
 select -type Inst -name "u_reg_core.u_stalls_*" -highlight 1
 select -type Inst -name "u_queue_*.stall*" -highlight 1
-save_image -width $::env(IMAGE_WIDTH) -area $::env(IMAGE_AREA) \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} \
+# Wires are left out, so that the cells show.
+set options {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+        lappend options -display_option [list Layers/[$layer getName] false]
+    }
+}
+save_image -width $::env(IMAGE_WIDTH) -area $::env(IMAGE_AREA) {*}$options \
     -display_option {{Misc/Detailed view} true} \
     $::env(IMAGE)
