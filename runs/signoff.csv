@@ -34,3 +34,21 @@ iwc_top,setup_slack_ns,0.120132
 iwc_top,synth_cells,89900
 iwc_top,timed_endpoints,142466
 iwc_top,wire_length_um,3.19401e+06
+iwc_top_eco1,bench_cycles,7762
+iwc_top_eco1,bench_lines_per_kcycle,2001
+iwc_top_eco1,bench_llc_only_lines_per_kcycle,1001
+iwc_top_eco1,bench_one_slice_lines_per_kcycle,501
+iwc_top_eco1,bench_random_lines_per_kcycle,1413
+iwc_top_eco1,cell_area_um2,22540.5
+iwc_top_eco1,core_area_um2,291631
+iwc_top_eco1,die_area_um2,294856
+iwc_top_eco1,excepted_endpoints,308
+iwc_top_eco1,exceptions,18
+iwc_top_eco1,hold_slack_ns,0.011193
+iwc_top_eco1,max_delays_ns,11.176
+iwc_top_eco1,period_ns,1.176
+iwc_top_eco1,power_mw,515.598
+iwc_top_eco1,setup_slack_ns,0.120137
+iwc_top_eco1,synth_cells,90410
+iwc_top_eco1,timed_endpoints,142730
+iwc_top_eco1,wire_length_um,3.19958e+06

@@ -15,7 +15,62 @@ east edge, the tag macros in a column in the logic, and every signal pin on
 M4 on the west edge, which faces the spine. The routed top of the closing run
 (run 028) is in `doc/figures/iwc_top_routed.png`.
 
-## Targets and results
+## Release 1.1: drain stall counters
+
+Release 1.1 is release 1.0 with one functional ECO on the top. Two read-only
+core registers, `LLC_STALLS` (0x30) and `MEM_STALLS` (0x34), count the cycles
+in which each drain port is back-pressured (`doc/interface.rst`, register
+table). The slice is that of release 1.0. The change was made on the 1.0
+top's final database, so that the released layout reopens only where the
+counters need it:
+
+* The RTL and bench changes are the patches in `eco/`, which make applies to
+  a copy. `rtl/`, `tb/` and the 1.0 scripts are unchanged, and `make
+  signoff` still builds release 1.0 first.
+* The patched top is synthesized with the 1.0 settings. The changed cones
+  (80 register inputs, 605 gates and 66 flops) are found by simulating both
+  syntheses and proving the result against the new synthesis, then copied
+  into the 1.0 database. The 261 start cells of the old cones that lost every
+  load are removed, the new cells are placed with every start cell locked,
+  and the touched nets are rerouted (runs 033 and 034).
+* The ECO has its own sign-off configuration, `signoff/iwc_top_eco1.toml`,
+  with the same locked top limits, a frozen table on the 1.0 top (ports,
+  pins, pin order, outline, placement, clock tree) and its own targets on
+  cells added, removed and moved.
+
+![South region of the release 1.1 top, run 034](doc/figures/iwc_top_eco1_south.png)
+
+The south region of the release 1.1 top (run 034, 353.6 x 96 um, wires left
+out): the cells that the ECO added are highlighted, the copied gates and
+buffers in green and the new flops in yellow. The counters sit beside the
+other counters in the register block at the west edge, and the two stall
+flops beside their output queues' port registers near the middle.
+
+### Targets and results (release 1.1)
+
+Figures come from run 034, the ECO's whole sign-off run with `--record` on
+the layouts that commit `cd4f28d` rebuilds, and from the project's checks on
+the same layout (`make eco1-checks`, `make eco1-ready-paths`), unless another
+run is named.
+
+| Target | Measured | Source |
+|---|---|---|
+| ECO signed off, [frozen] passing | SIGNOFF PASS, 30 checks; ports, pins, pin order, outline, placement and clock tree unchanged outside the 261 removed cells and 66 new sinks | run 034 |
+| ECO targets: cells added 671 to 738, removed 238 to 297, moved 0 | 677 added, 261 removed, 0 moved; 1,169 nets rerouted | runs 033, 034 |
+| Equal to the patched synthesis and RTL | 1,154 outputs and 33,733 registers proved | run 034 |
+| Core clock 850 MHz, setup at SS / hold at FF | +120.1 ps / +11.2 ps, extracted | run 034 |
+| Drain readys, setup at SS / hold at FF | `llc_ready` +114.6 / +16.3 ps, `mem_ready` +132.9 / +7.9 ps (1.0: +119.9 / +13.3 and +135.5 / +9.3) | `make eco1-ready-paths` |
+| Skew at port registers, `clk_core` at SS | 24.3 ps (at most 58.8); stall flops +3.2 and +4.8 ps from the mean | run 034, `make eco1-ready-paths` |
+| Flat timing, every slice boundary path in all eight contexts | all positive at SS and FF in both modes: least setup +172.9 ps, least hold +25.3 ps | `make eco1-checks` |
+| Scan shift through every chain | 9 chains pass, 91,997 flops (chain 1 11,488, chain 6 11,549) | `make eco1-checks` |
+| Four-state reset check, decision latency at most 8 cycles | 0 unknown samples; 5 cycles at every slice | `make eco1-checks` |
+| SLVT at most 32% of cells | 17.1% (23,804 of 139,137) | `make eco1-checks` |
+| Static IR drop within 1.5% at the top | 1.20% VDD and 1.28% VSS (estimates) | run 034 |
+| Power at TT, `workload` | 515.6 mW (estimate) | run 034 |
+| Bench, coverage, mutants | 12 runs pass; lines 100%, branches 99.7%; mutants 96.7% and 100% | runs 032, 034 |
+| Size | 90,410 synthesized cells (`synth_cells`); 139,137 placed | run 034 |
+
+## Targets and results (release 1.0)
 
 Figures come from the closing run (run 028), a clean `make signoff` at commit
 `234d87e`, unless another run is named, each recorded in `runs/` with a row
@@ -71,6 +126,14 @@ both levels, the four-state reset check, flat timing in all eight contexts at
 SS and FF, the decision latency, the targets and the floorplan rules.
 `signoff/pending` is empty. Release 1.0 is commit `1dde773` (tag `v1.0`),
 whose release runs give SIGNOFF PASS at both levels (run 030).
+
+The ECO of release 1.1 is signed off. Its whole run under
+`signoff/iwc_top_eco1.toml` (run 034) gives SIGNOFF PASS with the frozen
+check and its own goals passing, and the project's checks pass on its layout
+(`make eco1-checks`). On the machine of runs 031 to 034 the 1.0 layouts were
+rebuilt with the cell counts of run 028, and the slice was signed off again;
+the 1.0 top's whole run was not repeated there, so its figures are those of
+runs 028 and 030.
 
 The power grid feed points are our assumption of a bump array (40 um, VDD and
 VSS alternating, every bump on two M9 straps of its net) until chip
@@ -131,6 +194,17 @@ Known weaknesses, found by the runs or by reasoning:
   no LVS deck, so connectivity is traced from the GDS's metal to cell pins.
 * The SRAMs have no layout and typical-only views, so their timing, power and
   drop are estimates.
+* Release 1.1: the largest stall count in the bench is about 4,500, so only
+  the carry out of the counters' first byte is exercised. The check that
+  writes to 0x30 and 0x34 are refused with `reg_err` passes on 1.0 as well. Mutant
+  101 (`send_first` of one slice's drain held at 1) is hidden at the top's
+  ports by the gearbox; it survived in run 032 and was proved equivalent in
+  run 034, with the same RTL and bench (runs 032 and 034).
+* Release 1.1: the path from each stall flop to its counter crosses about
+  190 um of the south region. Before the ECO's hold stage it was the worst
+  setup path at SS (+93.3 ps); the stall flops' SDFHx4 drive moves it behind
+  the 1.0 paths. The ECO's hold stage raises only the ECO's own registers, and
+  reads them from sign-off's hold report, which lists ten ends a mode.
 
 ## Layout of the repository
 
@@ -141,10 +215,11 @@ Known weaknesses, found by the runs or by reasoning:
 | `tb/` | self-checking testbench and reference model |
 | `model/` | protocol models (Murphi) |
 | `constraints/` | SDC by level and mode, and the slice budget |
-| `flow/` | floorplan, power grid, scan, placement and routing scripts by level |
+| `flow/` | floorplan, power grid, scan, placement and routing scripts by level, and the ECO stage (`flow/iwc_top_eco1/`) |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `designs/` | design descriptions for the sign-off command |
+| `eco/` | the RTL and bench patches of release 1.1's ECO |
 | `doc/` | specification, interface, design review, protocol models, figures |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools |
@@ -163,34 +238,42 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the testbench, design rules and mutants at both levels, the slice's
-flow through global placement with the floorplan and scan check, the
-equivalence of that netlist with the RTL, and the early constraint checks of
-both levels. `make model` runs the protocol models and `make signoff` rebuilds
-every level to GDS and runs the sign-off command and the project's own
-scripts; neither runs in CI.
+It runs the testbench, design rules and mutants at both levels, the bench of
+release 1.1 on the patched RTL (`make eco1-bench`), the slice's flow through
+global placement with the floorplan and scan check, the equivalence of that
+netlist with the RTL, and the early constraint checks of both levels. `make
+model` runs the protocol models and `make signoff` rebuilds every level to
+GDS and runs the sign-off command and the project's own scripts; neither runs
+in CI.
 
-The hand-off for chip integration is built from a clean checkout in two steps:
+Both releases and their hand-offs are built from a clean checkout with
 
     make signoff SIGNOFF_JOBS=12
     make handoff
+    make handoff-eco1
 
-`make signoff` rebuilds both levels from their sources, signs each off and
-runs the project's checks. On 12 threads it took 144 minutes in run 028 and
-265 minutes in another clean run of commit `e7fcb17`, so allow 2.5 to 4.5
-hours. `make
-handoff` then packs `build/handoff` from those final files without running a
-stage again: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF
-and plain SDC of each mode at SS and FF for both levels, the slice budget
-table, the pin orders, and the flat timing reports with one line per context.
-`make handoff-check` checks it, and `make handoff-sdc-arcs` compares the port
-timing of the plain SDC with that of the project's constraints. The
-integration notes (`doc/integration.rst`) describe what each view holds.
+`make signoff` first rebuilds release 1.0: both levels from their sources,
+each signed off, and the project's checks on the final layouts. On 12
+threads that part took 144 minutes in run 028 and 265 minutes in another
+clean run of commit `e7fcb17`, so allow 2.5 to 4.5 hours. It then builds the
+ECO of release 1.1 on the 1.0 top's final database (`make eco1-final`, about
+an hour, most of it sign-off's slack check of the finished layout that the
+hold stage reads), signs it off under `signoff/iwc_top_eco1.toml` (about an
+hour on 14 threads, run 034) and runs the project's checks on it (`make
+eco1-checks`: scan shift, the four-state reset check and the decision
+latency on the patched RTL, flat timing, targets and floorplan rules).
 
-Release 1.1 is packed into `build/handoff-eco1` by `make handoff-eco1`, from
-the ECO'd top's final files in `build/iwc_top_eco1/final` and its sign-off run
-in `build/signoff/iwc_top_eco1`, with the slice of release 1.0.
-`make handoff-eco1-check` and `make handoff-eco1-sdc-arcs` check it.
+`make handoff` packs `build/handoff` for release 1.0 from those final files
+without running a stage again: GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF at SS and FF and plain SDC of each mode at SS and FF for both levels,
+the slice budget table, the pin orders, and the flat timing reports with one
+line per context. `make handoff-check` checks it, and `make handoff-sdc-arcs`
+compares the port timing of the plain SDC with that of the project's
+constraints. `make handoff-eco1` packs release 1.1 into `build/handoff-eco1`
+by the same rules, from the ECO's final files and its sign-off run with the
+slice of release 1.0; `make handoff-eco1-check` and `make
+handoff-eco1-sdc-arcs` check it. The integration notes
+(`doc/integration.rst`) describe what each view holds.
 
 ## Release
 
