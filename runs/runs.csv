@@ -36,3 +36,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 033,2026-12-21,06b21f3,iwc_top_eco1,eco,0.093,0.000,0.0030,0,0,,139131,ECO stage on the 1.0 top in five layouts: 671 cells copied and 261 removed; no start cell moved or resized; 1169 nets rerouted with 0 router markers; figures are sign-off's slack of the finished layout (stall to counter +93.3 ps; stall flop hold +3.0 ps); hold stage 1 buffer; stall flops SDFHx4; 5 scan_en buffers
 034,2026-12-21,cd4f28d-dirty,iwc_slice,signoff,0.093,0.000,0.009,0,0,4262,23857,slice rebuilt on a new machine for the ECO's levels check: SIGNOFF PASS 29 checks; record within 2%
 034,2026-12-21,cd4f28d-dirty,iwc_top_eco1,signoff,0.120,0.000,0.0112,0,0,22541,139137,ECO 1 whole run with --record: SIGNOFF PASS 30 checks; frozen 0 changes outside the exceptions; cells added 677 removed 261 moved 0; drop 1.20% VDD and 1.28% VSS; power 515.6 mW; mutants 96.7% and 100%; 110 minutes on 12 threads
+035,2026-12-21,cd4f28d-dirty,iwc_top_eco1,handoff,,,,,,,,make handoff-eco1: 43 files; hand-off check 12 passed; plain SDC of 8 timings against the project SDC: 48288 port arcs with 0 beyond 0.01 ps; both checks fail on bad input

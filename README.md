@@ -69,6 +69,7 @@ run is named.
 | Power at TT, `workload` | 515.6 mW (estimate) | run 034 |
 | Bench, coverage, mutants | 12 runs pass; lines 100%, branches 99.7%; mutants 96.7% and 100% | runs 032, 034 |
 | Size | 90,410 synthesized cells (`synth_cells`); 139,137 placed | run 034 |
+| Hand-off with plain SDC, port arcs equal to the project's SDC | 43 files, check passes; 48,288 port arcs, largest difference 0.000 ps (tolerance 0.01 ps) | run 035 |
 
 ## Targets and results (release 1.0)
 
