@@ -240,7 +240,8 @@ specification and one is not taken.
        expects the bench's own count exactly with ``reg_err`` 0;
        ``test=resets`` reads 0x30 in the first cycle after each reset. Both
        pass on the patched RTL, and every run fails on the 1.0 RTL with the
-       patched bench.
+       patched bench (run 032). Sign-off's gate simulation of the ECO's
+       final netlist passes both runs (run 034).
    * - E2
      - The frozen exceptions named only the added cells, but the ECO removes
        the gates of the old cones, and the frozen placement rule counts a
@@ -249,7 +250,8 @@ specification and one is not taken.
      - The exceptions name the removed cells too, with a reason, and the
        ECO's targets bound the cells removed beside those added and moved.
      - The ECO's sign-off run: frozen check with its exceptions, and the
-       three goals.
+       three goals. Run 034: no frozen item changed outside the exceptions,
+       677 cells added, 261 removed and none moved.
    * - E3
      - The ECO's configuration would fail the lock check without a locked
        limits file of its own name.
@@ -259,7 +261,7 @@ specification and one is not taken.
        locked top limits unchanged, which is what "the same limits" asks, and
        its targets belong to the change, not to the block's specification.
      - ``signoff run signoff/iwc_top_eco1.toml --only lock`` from the working
-       copy passes.
+       copy passes, as does the lock check of the whole run (run 034).
    * - E4
      - Documents frozen with the RTL would say that 0x30 holds no register,
        that there are four counters, and would list only the 1.0 ready
@@ -272,4 +274,5 @@ specification and one is not taken.
        specification"), and the chain lengths ("Ronaldsay-IWC integration
        notes").
      - The patched bench, written from the updated interface section, in
-       sign-off's gate simulation of the ECO's final netlist.
+       sign-off's gate simulation of the ECO's final netlist: all twelve runs
+       pass (run 034).

@@ -257,10 +257,10 @@ Both releases and their hand-offs are built from a clean checkout with
 each signed off, and the project's checks on the final layouts. On 12
 threads that part took 144 minutes in run 028 and 265 minutes in another
 clean run of commit `e7fcb17`, so allow 2.5 to 4.5 hours. It then builds the
-ECO of release 1.1 on the 1.0 top's final database (`make eco1-final`, about
-an hour, most of it sign-off's slack check of the finished layout that the
-hold stage reads), signs it off under `signoff/iwc_top_eco1.toml` (about an
-hour on 14 threads, run 034) and runs the project's checks on it (`make
+ECO of release 1.1 on the 1.0 top's final database (`make eco1-final`, 17
+minutes in run 034, most of it sign-off's slack check of the finished layout
+that the hold stage reads), signs it off under `signoff/iwc_top_eco1.toml`
+(110 minutes on 12 threads in run 034) and runs the project's checks on it (`make
 eco1-checks`: scan shift, the four-state reset check and the decision
 latency on the patched RTL, flat timing, targets and floorplan rules).
 
