@@ -29,7 +29,7 @@ clock slew at TT                   (not recorded)    32.6 ps (60)
 signal slew at SS                  (not recorded)    289.4 ps (320)
 static drop VDD / VSS              1.20% / 1.28%     1.20% / 1.28%
 power at TT, ``workload``          516.6 mW          515.6 mW
-synthesized cells (``synth_cells``) 89,900           90,410
+synthesized cells, ``synth_cells`` 89,900            90,410
 cell area                          22,488 um2        22,541 um2
 mutants, all / control             96.7% / 100%      96.7% / 100%
 ================================== ================= =================

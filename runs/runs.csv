@@ -37,3 +37,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 034,2026-12-21,cd4f28d-dirty,iwc_slice,signoff,0.093,0.000,0.009,0,0,4262,23857,slice rebuilt on a new machine for the ECO's levels check: SIGNOFF PASS 29 checks; record within 2%
 034,2026-12-21,cd4f28d-dirty,iwc_top_eco1,signoff,0.120,0.000,0.0112,0,0,22541,139137,ECO 1 whole run with --record: SIGNOFF PASS 30 checks; frozen 0 changes outside the exceptions; cells added 677 removed 261 moved 0; drop 1.20% VDD and 1.28% VSS; power 515.6 mW; mutants 96.7% and 100%; 110 minutes on 12 threads
 035,2026-12-21,cd4f28d-dirty,iwc_top_eco1,handoff,,,,,,,,make handoff-eco1: 43 files; hand-off check 12 passed; plain SDC of 8 timings against the project SDC: 48288 port arcs with 0 beyond 0.01 ps; both checks fail on bad input
+036,2026-12-22,5bbe2a6,iwc_slice,signoff,0.093,0.000,0.009,0,0,4262,23857,slice rebuilt on a new machine from the release commit for the ECO's levels check: SIGNOFF PASS 29 checks; 24 minutes beside the 1.0 top's build
+036,2026-12-22,5bbe2a6,iwc_top_eco1,release,0.120,0.000,0.0112,0,0,22541,139137,signoff --release in the working copy on the rebuilt ECO layout: SIGNOFF PASS 31 checks with lock frozen goals levels and record passing; 187 minutes on 14 threads; release 1.1 tagged v1.1
+036,2026-12-22,5bbe2a6,iwc_slice,release,0.093,0.000,0.009,0,0,4262,23857,signoff --release in the working copy: SIGNOFF PASS 29 checks with lock and record passing; 15 minutes on 14 threads

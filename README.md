@@ -51,12 +51,13 @@ flops beside their output queues' port registers near the middle.
 Figures come from run 034, the ECO's whole sign-off run with `--record` on
 the layouts that commit `cd4f28d` rebuilds, and from the project's checks on
 the same layout (`make eco1-checks`, `make eco1-ready-paths`), unless another
-run is named.
+run is named. The release run of the ECO configuration at commit `5bbe2a6`
+(run 036) gave the same sign-off figures.
 
 | Target | Measured | Source |
 |---|---|---|
 | ECO signed off, [frozen] passing | SIGNOFF PASS, 30 checks; ports, pins, pin order, outline, placement and clock tree unchanged outside the 261 removed cells and 66 new sinks | run 034 |
-| ECO targets: cells added 671 to 738, removed 238 to 297, moved 0 | 677 added, 261 removed, 0 moved; 1,169 nets rerouted | runs 033, 034 |
+| ECO targets: cells added 671 to 738, removed 238 to 297, moved 0 | 677 added, 261 removed, 0 moved; 1,169 nets rerouted by the stage (sign-off's `nets_rerouted`: 1,266) | runs 033, 034, 036 |
 | Equal to the patched synthesis and RTL | 1,154 outputs and 33,733 registers proved | run 034 |
 | Core clock 850 MHz, setup at SS / hold at FF | +120.1 ps / +11.2 ps, extracted | run 034 |
 | Drain readys, setup at SS / hold at FF | `llc_ready` +114.6 / +16.3 ps, `mem_ready` +132.9 / +7.9 ps (1.0: +119.9 / +13.3 and +135.5 / +9.3) | `make eco1-ready-paths` |
@@ -134,7 +135,9 @@ check and its own goals passing, and the project's checks pass on its layout
 (`make eco1-checks`). On the machine of runs 031 to 034 the 1.0 layouts were
 rebuilt with the cell counts of run 028, and the slice was signed off again;
 the 1.0 top's whole run was not repeated there, so its figures are those of
-runs 028 and 030.
+runs 028 and 030. Release 1.1 is commit `5bbe2a6` (tag `v1.1`), whose
+release runs of the ECO configuration and the slice give SIGNOFF PASS with
+the lock check passing (run 036).
 
 The power grid feed points are our assumption of a bump array (40 um, VDD and
 VSS alternating, every bump on two M9 straps of its net) until chip
@@ -201,6 +204,9 @@ Known weaknesses, found by the runs or by reasoning:
   101 (`send_first` of one slice's drain held at 1) is hidden at the top's
   ports by the gearbox; it survived in run 032 and was proved equivalent in
   run 034, with the same RTL and bench (runs 032 and 034).
+* Release 1.1: sign-off's frozen check counts 1,266 rerouted nets where the
+  ECO stage counts 1,169 (runs 033 and 036); the two lists have not been
+  compared, so the difference is not explained.
 * Release 1.1: the path from each stall flop to its counter crosses about
   190 um of the south region. Before the ECO's hold stage it was the worst
   setup path at SS (+93.3 ps); the stall flops' SDFHx4 drive moves it behind
@@ -258,9 +264,10 @@ each signed off, and the project's checks on the final layouts. On 12
 threads that part took 144 minutes in run 028 and 265 minutes in another
 clean run of commit `e7fcb17`, so allow 2.5 to 4.5 hours. It then builds the
 ECO of release 1.1 on the 1.0 top's final database (`make eco1-final`, 17
-minutes in run 034, most of it sign-off's slack check of the finished layout
+minutes in run 034 and 35 in run 036, most of it sign-off's slack check of the finished layout
 that the hold stage reads), signs it off under `signoff/iwc_top_eco1.toml`
-(110 minutes on 12 threads in run 034) and runs the project's checks on it (`make
+(110 minutes on 12 threads in run 034; the release run of run 036 took
+187 minutes on 14 threads) and runs the project's checks on it (`make
 eco1-checks`: scan shift, the four-state reset check and the decision
 latency on the patched RTL, flat timing, targets and floorplan rules).
 
@@ -290,3 +297,18 @@ layouts (run 030):
 
 `lock` is not applicable in a clone outside the project's usual folder;
 `signoff lock` passes in the working copy. Nothing is open at either level.
+
+Release 1.1 is commit `5bbe2a6`, tagged `v1.1`. On a new machine the build
+was laid anew from that commit (the slice and its whole run, the 1.0 top and
+the ECO stage), and `signoff run signoff/NAME.toml --release` gave, in a clean
+working copy of that commit in the project's usual folder (run 036):
+
+| Configuration | Release verdict | Checks |
+|---|---|---|
+| `iwc_top_eco1` | SIGNOFF PASS | 31 passed, lock, frozen, goals, levels and record among them; not applicable: antenna, rebuilt, faults |
+| `iwc_slice` | SIGNOFF PASS | 29 passed, lock and record among them; not applicable: frozen, antenna, rebuilt, levels, faults |
+
+Every figure of the ECO's release run in run 036's table equals run 034's:
+setup +120.1 ps at SS, hold +11.2 ps at FF, 677 cells added, 261 removed,
+none moved. The slice of release 1.1 is that of release 1.0. Nothing is open
+at either level.
