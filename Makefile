@@ -11,6 +11,7 @@ include tests/checks.mk
 include tests/flat.mk
 include flow/handoff.mk
 include flow/iwc_top_eco1.mk
+include flow/iwc_1ghz.mk
 
 LEVELS := iwc_slice iwc_top
 SIGNOFF := signoff

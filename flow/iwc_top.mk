@@ -186,12 +186,13 @@ $(IWC_TOP_FINISHED)/iwc_top.def $(IWC_TOP_FINISHED)/iwc_top.odb $(IWC_TOP_FINISH
 # folder. That check fails on the very misses that the ECO is for, so only
 # its parasitics are required here, and the ECO stops on parasitics that do
 # not annotate every driver of the layout.
-IWC_TOP_ECO_SIGNOFF := build/signoff/iwc_top-finished
+IWC_TOP_ECO_SIGNOFF ?= build/signoff/iwc_top-finished
+IWC_TOP_CONFIG ?= signoff/iwc_top.toml
 IWC_TOP_ECO_PARASITICS := $(IWC_TOP_ECO_SIGNOFF)/parasitics
 $(IWC_TOP_ECO_PARASITICS)/SS.spef $(IWC_TOP_ECO_PARASITICS)/FF.spef &: $(IWC_TOP_FINISHED)/iwc_top.def \
         $(IWC_TOP_FINISHED)/iwc_top.odb
 	mkdir -p $(IWC_TOP)/logs
-	-$(SIGNOFF) run signoff/iwc_top.toml --only slack -j $(SIGNOFF_JOBS) -D layout=$(IWC_TOP_FINISHED) \
+	-$(SIGNOFF) run $(IWC_TOP_CONFIG) --only slack -j $(SIGNOFF_JOBS) -D layout=$(IWC_TOP_FINISHED) \
 	    --out $(IWC_TOP_ECO_SIGNOFF) > $(IWC_TOP)/logs/eco_parasitics.log 2>&1
 	test -s $(IWC_TOP_ECO_PARASITICS)/SS.spef && test -s $(IWC_TOP_ECO_PARASITICS)/FF.spef \
 	    || { tail -20 $(IWC_TOP)/logs/eco_parasitics.log; exit 1; }

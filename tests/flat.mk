@@ -12,6 +12,7 @@ FLAT_CORNERS := ss ff
 FLAT_LIBS_ss = $(SS_LIB_FILES) $(MACRO_LIBS)
 FLAT_LIBS_ff = $(FF_LIB_FILES) $(MACRO_LIBS)
 FLAT_PERIOD := 1176
+FLAT_SDC_DIR ?= constraints
 
 # One session for each level, mode and corner: $(1) level (flat, or slice
 # for the slice alone), $(2) mode, $(3) corner, $(4) folder for the tables,
@@ -21,8 +22,8 @@ flat_session = mkdir -p $(4) $(5) && \
     LIB_FILES="$(FLAT_LIBS_$(3))" \
     TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
     SLICE_NETLIST=$(FLAT_SLICE)/iwc_slice.v SLICE_SPEF=$(FLAT_SLICE)/iwc_slice.spef \
-    SDC_FILE=constraints/$(if $(filter flat,$(1)),iwc_top,iwc_slice)_$(2).sdc \
-    SLICE_BUDGET=constraints/iwc_slice_budget.tcl \
+    SDC_FILE=$(FLAT_SDC_DIR)/$(if $(filter flat,$(1)),iwc_top,iwc_slice)_$(2).sdc \
+    SLICE_BUDGET=$(FLAT_SDC_DIR)/iwc_slice_budget.tcl \
     $(6) $(PNR) scripts/flat_timing.tcl
 
 .PHONY: flat-timing flat-rebudget flat-compare flat-compare-bad flat-timing-bad

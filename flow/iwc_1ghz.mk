@@ -1,0 +1,131 @@
+# 1 GHZ GRADE (release 1.2)
+# Release 1.1's function with clk_core at 1.000 ns in the same footprint. The
+# grade builds from release 1.1's patched copy of the sources, in build
+# folders of its own, by running the 1.x make rules with the grade's folders,
+# constraints and settings. The 1.x constraints are only read.
+
+GRADE_PERIOD := 1000
+GRADE_CONSTRAINTS := constraints/1ghz
+GRADE_SDCS := iwc_slice_func iwc_slice_shift iwc_top_func iwc_top_shift
+GRADE_BUDGET := $(GRADE_CONSTRAINTS)/iwc_slice_budget.tcl
+GRADE_BUDGET_TOML := signoff/iwc_slice_1ghz.budget.toml
+GRADE := build/1ghz
+
+.PHONY: grade-constraints grade-constraints-check grade-constraints-bad grade-sources
+
+# CONSTRAINTS
+# The grade's SDC files are copies of the 1.x files with the core period, and
+# half of it, set to the grade's. Each copy sources the budget table that
+# stands beside it, which is the grade's own.
+# $(1) folder of the 1.x files, $(2) folder of the copies
+grade_sdcs = $(foreach sdc,$(GRADE_SDCS),python3 scripts/grade_constraints.py sdc $(1)/$(sdc).sdc \
+    $(GRADE_PERIOD) $(2)/$(sdc).sdc || exit 1;)
+
+grade-constraints:
+	$(call grade_sdcs,constraints,$(GRADE_CONSTRAINTS))
+	python3 scripts/grade_constraints.py budget $(GRADE_BUDGET) $(GRADE_BUDGET_TOML)
+
+# The committed copies must equal what the script writes from the 1.x files
+# and the grade's budget. $(1) root of the files to check, $(2) scratch folder
+grade_check = rm -rf $(2) && mkdir -p $(2) && { $(call grade_sdcs,$(1)/constraints,$(2)) } && \
+    python3 scripts/grade_constraints.py budget $(1)/$(GRADE_BUDGET) $(2)/budget.toml && \
+    for sdc in $(GRADE_SDCS); do \
+        cmp $(2)/$$sdc.sdc $(1)/$(GRADE_CONSTRAINTS)/$$sdc.sdc \
+            || { echo "$(GRADE_CONSTRAINTS)/$$sdc.sdc differs from its 1.x source"; exit 1; }; \
+    done && \
+    { cmp $(2)/budget.toml $(1)/$(GRADE_BUDGET_TOML) || { echo "$(GRADE_BUDGET_TOML) differs from $(GRADE_BUDGET)"; exit 1; }; }
+
+grade-constraints-check:
+	$(call grade_check,.,$(GRADE)/constraints)
+
+# A grade copy whose clock is edited, and a budget table that moves one port,
+# must each fail the check.
+GRADE_BAD := $(GRADE)/constraints-bad
+grade-constraints-bad:
+	rm -rf $(GRADE_BAD) && mkdir -p $(GRADE_BAD)/edited
+	cp -r constraints signoff $(GRADE_BAD)/edited/
+	sed -i 's/-period 1000 /-period 1100 /' $(GRADE_BAD)/edited/$(GRADE_CONSTRAINTS)/iwc_top_func.sdc
+	if ( $(call grade_check,$(GRADE_BAD)/edited,$(GRADE_BAD)/scratch) ) > $(GRADE_BAD)/sdc.log 2>&1; then \
+	    echo "the check passed an edited grade SDC"; exit 1; fi
+	grep "iwc_top_func.sdc differs from its 1.x source" $(GRADE_BAD)/sdc.log
+	cp $(GRADE_CONSTRAINTS)/iwc_top_func.sdc $(GRADE_BAD)/edited/$(GRADE_CONSTRAINTS)/
+	sed -i 's/^\( *ib_valid *input *\)[0-9]*/\1999/' $(GRADE_BAD)/edited/$(GRADE_BUDGET)
+	if ( $(call grade_check,$(GRADE_BAD)/edited,$(GRADE_BAD)/scratch) ) > $(GRADE_BAD)/budget.log 2>&1; then \
+	    echo "the check passed a budget table that differs from the sign-off budget"; exit 1; fi
+	grep "budget.toml differs from" $(GRADE_BAD)/budget.log
+	@echo "the constraint check failed on the edited SDC and the moved budget, as it must"
+
+# SOURCES
+# Release 1.1's patched copy, with the grade's own patches on top, if any.
+GRADE_SRC := $(GRADE)/src
+GRADE_PATCHES := $(sort $(wildcard eco/1ghz/*.patch))
+GRADE_SLICE_DESIGN := $(GRADE_SRC)/iwc_slice.json
+GRADE_TOP_DESIGN := $(GRADE_SRC)/iwc_top.json
+grade-sources: $(GRADE_TOP_DESIGN) $(GRADE_SLICE_DESIGN)
+$(GRADE)/stamps/sources.md5: $(ECO1_DESIGN) $(GRADE_PATCHES) designs/iwc_slice.json designs/iwc_top.json \
+        scripts/grade_constraints.py FORCE
+	@$(content_stamp)
+$(GRADE_TOP_DESIGN) $(GRADE_SLICE_DESIGN) &: $(GRADE)/stamps/sources.md5
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do \
+	    patch -p1 -F0 --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch || exit 1; \
+	done
+	python3 scripts/grade_constraints.py design designs/iwc_top.json $(GRADE_SRC) $(GRADE_PERIOD) \
+	    $(GRADE_CONSTRAINTS) $(GRADE_TOP_DESIGN)
+	python3 scripts/grade_constraints.py design designs/iwc_slice.json $(GRADE_SRC) $(GRADE_PERIOD) \
+	    $(GRADE_CONSTRAINTS) $(GRADE_SLICE_DESIGN)
+
+# SLICE
+# The 1.x slice rules, run on the grade's folder, RTL and constraints.
+IWC_SLICE_1GHZ := build/iwc_slice_1ghz
+GRADE_SLICE_VARS = IWC_SLICE=$(IWC_SLICE_1GHZ) \
+    IWC_SLICE_RTL="$(addprefix $(GRADE_SRC)/,$(sort $(wildcard rtl/lib/*.v rtl/slice/*.v)))" \
+    IWC_SLICE_SDC=$(GRADE_CONSTRAINTS)/iwc_slice_func.sdc IWC_SLICE_BUDGET=$(GRADE_BUDGET)
+
+iwc_slice_1ghz-%: grade-sources
+	$(MAKE) --no-print-directory $(GRADE_SLICE_VARS) iwc_slice-$*
+
+# FIRST BUDGET
+# From the absolute needs of each port at the grade's period, in the released
+# layouts timed at 1.000 ns (the work list's tables of bits, kept under runs/).
+# A port whose needs pass the period takes the shortfall on the side that
+# constraints/1ghz/budget_sides.csv names.
+GRADE_FIRST := runs/1ghz/first
+.PHONY: grade-budget
+grade-budget:
+	mkdir -p $(GRADE_FIRST)
+	python3 scripts/grade_budget.py constraints/iwc_slice_budget.tcl runs/1ghz/worklist/bits $(GRADE_PERIOD) \
+	    $(GRADE_CONSTRAINTS)/budget_sides.csv $(GRADE_FIRST)/budget.csv $(GRADE_FIRST)/iwc_slice_budget.tcl
+	cp $(GRADE_FIRST)/iwc_slice_budget.tcl $(GRADE_BUDGET)
+
+# WORK LIST
+# The released layouts (the 1.0 slice and the 1.1 top) timed with the grade's
+# clocks, the slice alone against the released budget and flat in all eight
+# contexts. Negative slack is what this run is for, so the flat sessions'
+# verdict is kept in the log and the tables are read by the class summary.
+GRADE_WORKLIST := $(GRADE)/worklist
+.PHONY: grade-worklist-flat
+grade-worklist-flat:
+	rm -rf $(GRADE_WORKLIST)/constraints && mkdir -p $(GRADE_WORKLIST)/constraints
+	$(call grade_sdcs,constraints,$(GRADE_WORKLIST)/constraints)
+	cp constraints/iwc_slice_budget.tcl $(GRADE_WORKLIST)/constraints/
+	-$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(IWC_TOP_ECO1_FINAL) FLAT_SLICE=$(IWC_SLICE)/final \
+	    FLAT_SDC_DIR=$(GRADE_WORKLIST)/constraints FLAT_TABLES=$(GRADE_WORKLIST)/tables FLAT=$(GRADE_WORKLIST)/flat \
+	    > $(GRADE_WORKLIST)/flat.log 2>&1
+	grep -h "^whole design\|^inside\|^boundary\|^run time" $(GRADE_WORKLIST)/tables/*.txt
+
+# TOP
+# The 1.x top rules, run on the grade's folders, RTL and constraints, with
+# the grade slice's routed views.
+IWC_TOP_1GHZ := build/iwc_top_1ghz
+IWC_TOP_1GHZ_SYNTH := build/iwc_top_1ghz_synth
+GRADE_TOP_VARS = IWC_TOP=$(IWC_TOP_1GHZ) IWC_TOP_SYNTH=$(IWC_TOP_1GHZ_SYNTH) \
+    IWC_TOP_RTL="$(addprefix $(GRADE_SRC)/,$(wildcard rtl/lib/*.v rtl/slice/*.v rtl/top/*.v))" \
+    IWC_TOP_SDC=$(GRADE_CONSTRAINTS)/iwc_top_func.sdc IWC_TOP_SHIFT_SDC=$(GRADE_CONSTRAINTS)/iwc_top_shift.sdc \
+    IWC_SLICE_VIEWS=$(IWC_SLICE_1GHZ)/final IWC_TOP_CONFIG=signoff/iwc_top_1ghz.toml \
+    IWC_TOP_ECO_SIGNOFF=build/signoff/iwc_top_1ghz-finished
+
+iwc_top_1ghz-%: grade-sources
+	$(MAKE) --no-print-directory $(GRADE_TOP_VARS) iwc_top-$*

@@ -1,0 +1,137 @@
+#!/usr/bin/env python3
+"""Derive a speed grade's slice budget from absolute needs at its period.
+
+usage: grade_budget.py BUDGET.tcl BITS_FOLDER PERIOD_PS SIDES.csv OUT.csv OUT.tcl
+
+BUDGET.tcl is the table that the slice was timed against in BITS_FOLDER (its
+slice_func_ss_bits.csv alone and flat_func_ss_bits.csv in every context, both
+at the grade's period). SIDES.csv names, for each port whose needs pass the
+period, the side that takes the shortfall and why.
+"""
+import csv
+import gzip
+import math
+import os
+import re
+import sys
+
+STEP = 5
+
+
+def fail(message):
+    sys.exit(f"grade_budget: FAIL {message}")
+
+
+def read_budget(path):
+    rows = []
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*([a-z_]+\*?)\s+(input|output)\s+(\d+)\s*$", line)
+            if match:
+                rows.append((match.group(1), match.group(2), int(match.group(3))))
+    if not rows:
+        fail(f"{path} holds no budget line")
+    return rows
+
+
+def worst_setup(path):
+    if not os.path.exists(path) and os.path.exists(path + ".gz"):
+        path += ".gz"
+    if not os.path.exists(path):
+        fail(f"{path} is missing")
+    found = {}
+    with (gzip.open(path, "rt") if path.endswith(".gz") else open(path)) as handle:
+        for row in csv.DictReader(handle):
+            if row["setup_or_hold"] != "setup":
+                continue
+            try:
+                slack = 1000 * float(row["slack_ns"])
+            except ValueError:
+                fail(f"{path}: unread slack '{row['slack_ns']}'")
+            key = (row["port"], row["bit"])
+            if key not in found or slack < found[key][0]:
+                found[key] = (slack, row["instance"])
+    if not found:
+        fail(f"{path} holds no setup slack")
+    return found
+
+
+def main():
+    if len(sys.argv) != 7:
+        sys.exit(__doc__)
+    budget_path, folder, period, sides_path, out_csv, out_tcl = sys.argv[1:]
+    period = int(period)
+    budget = read_budget(budget_path)
+    alone = worst_setup(f"{folder}/slice_func_ss_bits.csv")
+    flat = worst_setup(f"{folder}/flat_func_ss_bits.csv")
+    sides = {}
+    with open(sides_path) as handle:
+        for row in csv.DictReader(handle):
+            if row["side"] not in ("slice", "top"):
+                fail(f"{sides_path}: side '{row['side']}' of {row['port']} is neither slice nor top")
+            sides[row["port"]] = row
+
+    # NEEDS
+    # A bit's slice side needs the period less its delay and its slack alone,
+    # and its top side the delay and its slack alone less its worst flat slack.
+    rows = []
+    for pattern, direction, delay in budget:
+        port = pattern.rstrip("*")
+        bits = [key for key in flat if key[0] == port and key in alone]
+        row = {"port": pattern, "direction": direction, "released_ps": delay}
+        if not bits:
+            grade = period // 2
+            row.update({"grade_ps": grade, "basis": "no path at SS in mode func, half the period"})
+            rows.append(row)
+            continue
+        slice_need = max(period - delay - alone[bit][0] for bit in bits)
+        top_need, bit = max((delay + alone[bit][0] - flat[bit][0], bit) for bit in bits)
+        spare = period - slice_need - top_need
+        row.update({
+            "slice_need_ps": f"{slice_need:.1f}", "top_need_ps": f"{top_need:.1f}", "spare_ps": f"{spare:.1f}",
+            "worst_bit": bit[1], "worst_context": flat[bit][1],
+        })
+        if spare >= 0:
+            grade = STEP * math.ceil((top_need + spare / 2) / STEP)
+            grade = min(grade, STEP * math.floor((period - slice_need) / STEP))
+            row["basis"] = "spare split evenly"
+        else:
+            if pattern not in sides:
+                fail(f"{pattern} is {-spare:.1f} ps short and {sides_path} names no side for it")
+            side = sides[pattern]["side"]
+            if side == "top":
+                grade = STEP * math.floor((period - slice_need) / STEP)
+            else:
+                grade = STEP * math.ceil(top_need / STEP)
+            row["basis"] = f"{-spare:.1f} ps short, taken by the {side}: {sides[pattern]['reason']}"
+        row["grade_ps"] = grade
+        row["slice_share_ps"] = period - grade
+        rows.append(row)
+    unused = set(sides) - {row["port"] for row in rows if "short" in row["basis"]}
+    if unused:
+        fail(f"{sides_path} names ports that are not short: {sorted(unused)}")
+
+    columns = ["port", "direction", "released_ps", "slice_need_ps", "top_need_ps", "spare_ps", "worst_bit",
+               "worst_context", "grade_ps", "slice_share_ps", "basis"]
+    with open(out_csv, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=columns)
+        writer.writeheader()
+        writer.writerows(rows)
+
+    width = max(len(row["port"]) for row in rows)
+    with open(out_tcl, "w") as handle:
+        handle.write(f"# Generated by scripts/grade_budget.py from {folder} ({out_csv}); make grade-budget writes it again.\n")
+        handle.write(f"# Slice boundary budget of the grade in ps: the top's share of the {period} ps period,\n")
+        handle.write("# as input or output delay from the mean clock arrival at the registers.\n")
+        handle.write("set slice_budget {\n")
+        for row in rows:
+            handle.write(f"    {row['port']:<{width}} {row['direction']:<7} {row['grade_ps']}\n")
+        handle.write("}\n")
+    for row in rows:
+        print(f"grade_budget: {row['port']:<{width}} {row['direction']:<6} {row['released_ps']:>4} -> "
+              f"{row['grade_ps']:>4} ps  slice needs {row.get('slice_need_ps', '-'):>6}, "
+              f"top needs {row.get('top_need_ps', '-'):>6}  ({row['basis']})")
+
+
+if __name__ == "__main__":
+    main()
