@@ -71,3 +71,72 @@ moved, none was resized, and the edit stage rerouted 1,169 nets.
 
 Not covered here: the layouts before the last were judged only by the flow's
 logs and sign-off's slack check, not by a whole sign-off run.
+
+Rerouted nets against the frozen check
+--------------------------------------
+
+The edit stage counts the distinct names in its own list of nets to
+reroute, which holds every net on a pin of the 671 new cells and every
+input net of the 261 removed cells. Of its 1,169 nets, 671 are new, 317 are
+start nets whose pin lists changed and whose wires were cut before routing,
+and 181 were deleted with their dead drivers in the same step. The
+frozen check of the release run (run 036) counts instead every net whose
+wiring differs on any layer between the start DEF and the final DEF, and it
+writes only the count. A script that applies the same rule to the two DEFs
+gets its 1,266 exactly. Every net of the stage's list is among them, and 97
+more nets make the difference.
+
+=========================================== ===== ===================================================
+Class (frozen check only)                   Nets  Example
+=========================================== ===== ===================================================
+deleted with its removed driver             80    ``eco_hold_net_2166396``, ``u_reg_core._155_``
+made after the edit stage                   6     ``eco1_hold_net_066408``, ``eco1_scan_en_net_066409``
+neighbour moved in the edit stage           9     ``clknet_12_0_0_clk_core``, ``u_reg_core._258_``
+neighbour moved in the edit and hold stages 1     ``u_queue_mem._03578_``
+neighbour, only vias or patches changed     1     ``u_reg_core._257_``
+=========================================== ===== ===================================================
+
+* The 80 are the old D nets of the 80 moved ends. Each joined a removed
+  gate or a 1.0 hold buffer to its end alone, as in the start's
+  ``- eco_hold_net_2166396 ( eco_hold_2169209 Y ) ( u_reg_port.core_index\[0\]$_DFFE_PP_ D )``.
+  The dead logic step deletes such a net with its driver but lists only
+  the driver's inputs, so these wires go without being counted. The 181
+  deleted nets that are counted were inputs of other removed cells.
+* The 6 are made by the hold stage, after the count, for the hold buffer
+  on ``u_queue_mem.stall`` and the five scan enable buffers
+  (``eco1: 1 hold buffers added``, ``eco1: 2 port registers sized up, 5
+  scan enable buffers added``). The hold stage reroutes without a count of
+  its own.
+* The 11 neighbours keep their pins in every layout, and the router moved
+  their wires while it rerouted the edited nets. Seven lie among the new
+  cells in the south-west corner, where 632 of the 671 stand, including the
+  clock tree nets ``clknet_11_0_0_clk_core`` and ``clknet_12_0_0_clk_core``.
+  Two are long vertical nets (``_10493_`` at x = 122 um, ``net15518`` at
+  x = 190 um) whose M6 jog moved up by 0.19 um. ``u_queue_mem._03577_`` and
+  ``u_queue_mem._03578_`` lie beside the stall flops, and the second moved
+  again in the hold stage. ``u_reg_core._257_`` differs only in one patch,
+  ``RECT ( 5 -9 23 9 )`` in the start and ``RECT ( 5 -9 41 9 )`` after.
+
+No net is in the stage's count alone, and no power or ground net differs.
+The comparison was made with
+
+.. code-block:: text
+
+   python3 scripts/eco_rerouted.py build/iwc_top/final/iwc_top.def build/iwc_top_eco1/final/iwc_top.def \
+       build/iwc_top_eco1 --lef /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+       /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
+       --report build/signoff/iwc_top_eco1-release/report.json
+
+   ECO stage: 1169 nets rerouted in its log, 1169 in the rebuilt list
+   frozen check's rule: 1266 nets with changed wiring, 1266 in the sign-off report
+   in the frozen check's count only: 97
+   in the stage's count only: 0
+
+It read the ECO stage's files as laid anew for run 036 (whose edit log
+gives the same 1,169 as this run) and the frozen check of run 036's release
+run in ``build/signoff/iwc_top_eco1-release``. The stage writes no list of
+its nets, so the script rebuilds it from the edit stage's DEF and its lists
+of added and removed cells, and it stops unless the rebuilt list gives the
+logged count. The rebuilt list is held to the stage by that count, not name
+by name. The router does not say which neighbours it ripped up or why, so
+the reason for each of the 11 moves is not established.
