@@ -12,6 +12,7 @@ include tests/flat.mk
 include flow/handoff.mk
 include flow/iwc_top_eco1.mk
 include flow/iwc_1ghz.mk
+include flow/iwc_1ghz_worklist.mk
 
 LEVELS := iwc_slice iwc_top
 SIGNOFF := signoff
