@@ -72,4 +72,4 @@ signoff:
 	$(MAKE) eco1-checks
 
 # CONTINUOUS INTEGRATION
-ci: function eco1-bench iwc_slice-place iwc_slice-check iwc_slice-check-bad iwc_slice-equiv iwc_slice-equiv-bad early latency latency-bad xcheck xcheck-bad scan-sim-slice scan-sim-slice-bad
+ci: function eco1-bench grade-ci iwc_slice-place iwc_slice-check iwc_slice-check-bad iwc_slice-equiv iwc_slice-equiv-bad early latency latency-bad xcheck xcheck-bad scan-sim-slice scan-sim-slice-bad

@@ -129,3 +129,60 @@ GRADE_TOP_VARS = IWC_TOP=$(IWC_TOP_1GHZ) IWC_TOP_SYNTH=$(IWC_TOP_1GHZ_SYNTH) \
 
 iwc_top_1ghz-%: grade-sources
 	$(MAKE) --no-print-directory $(GRADE_TOP_VARS) iwc_top-$*
+
+# CONTINUOUS INTEGRATION
+# The grade's constraints against the generator, both configurations' lock,
+# and the grade slice placed, held to the floorplan rules (utilization with
+# its growth to routing included) and judged early.
+.PHONY: grade-ci grade-lock grade-early
+grade-lock: grade-sources
+	$(SIGNOFF) run signoff/iwc_slice_1ghz.toml --only lock --out $(SIGNOFF_OUT)/iwc_slice_1ghz-lock
+	$(SIGNOFF) run signoff/iwc_top_1ghz.toml --only lock --out $(SIGNOFF_OUT)/iwc_top_1ghz-lock
+
+grade-early: iwc_slice_1ghz-place
+	$(MAKE) --no-print-directory iwc_slice_1ghz-check
+	$(SIGNOFF) run signoff/iwc_slice_1ghz.toml --early $(IWC_SLICE_1GHZ)/4_place.def \
+	    --out $(SIGNOFF_OUT)/iwc_slice_1ghz-early
+
+grade-ci: grade-constraints-check grade-constraints-bad grade-lock grade-early
+
+# PROJECT CHECKS OF THE GRADE
+# On the grade's final layouts: scan shift through every chain of both
+# levels, the four-state reset check and the decision latency on the grade's
+# RTL, flat timing in all eight contexts against the grade's budget, the
+# targets (utilization, SLVT share), and the floorplan rules with channels.
+GRADE_CHECKS := build/checks/1ghz
+GRADE_RTL = $(addprefix $(GRADE_SRC)/,$(wildcard rtl/lib/*.v rtl/slice/*.v rtl/top/*.v))
+.PHONY: grade-checks
+grade-checks: grade-sources
+	$(MAKE) --no-print-directory scan-sim-slice SCAN=$(GRADE_CHECKS)/scan \
+	    SCAN_SLICE_NETLIST=$(IWC_SLICE_1GHZ)/final/iwc_slice.v
+	$(MAKE) --no-print-directory scan-sim-top SCAN=$(GRADE_CHECKS)/scan SCAN_TOP=$(GRADE_CHECKS)/scan/iwc_top \
+	    SCAN_TOP_NETLIST=$(IWC_TOP_1GHZ)/final/iwc_top.v SCAN_SLICE_NETLIST=$(IWC_SLICE_1GHZ)/final/iwc_slice.v
+	$(MAKE) --no-print-directory xcheck latency CHECK_RTL="$(GRADE_RTL) $(MACRO_MODELS)" CHECKS=$(GRADE_CHECKS)
+	mkdir -p $(GRADE_CHECKS)/flat_tables $(GRADE_CHECKS)/flat
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(IWC_TOP_1GHZ)/final FLAT_SLICE=$(IWC_SLICE_1GHZ)/final \
+	    FLAT_SDC_DIR=$(GRADE_CONSTRAINTS) FLAT_TABLES=$(GRADE_CHECKS)/flat_tables FLAT=$(GRADE_CHECKS)/flat
+	$(MAKE) --no-print-directory targets-slice TARGETS_SLICE_DEF=$(IWC_SLICE_1GHZ)/final/iwc_slice.def
+	$(MAKE) --no-print-directory targets-top TARGETS_TOP_DEF=$(IWC_TOP_1GHZ)/final/iwc_top.def \
+	    TARGETS_TOP_BLOCK_LEF=$(IWC_SLICE_1GHZ)/final/iwc_slice.lef
+	$(MAKE) --no-print-directory iwc_slice_1ghz-check iwc_top_1ghz-check
+
+# TOP ABSTRACT AGAINST RELEASE 1.1
+# The grade drops into the chip floorplan unchanged, so its top abstract must
+# have release 1.1's outline and pins, shape for shape.
+GRADE_ABSTRACT_REFERENCE ?= $(IWC_TOP_ECO1_FINAL)/iwc_top.lef
+.PHONY: grade-abstract-check grade-abstract-check-bad
+grade-abstract-check:
+	python3 scripts/abstract_compare.py $(GRADE_ABSTRACT_REFERENCE) $(IWC_TOP_1GHZ)/final/iwc_top.lef iwc_top
+
+# A copy with mem_data[7] moved by one track must fail.
+grade-abstract-check-bad:
+	mkdir -p $(GRADE_CHECKS)/abstract-bad
+	python3 tests/cases/abstract_move_pin.py $(IWC_TOP_1GHZ)/final/iwc_top.lef $(GRADE_CHECKS)/abstract-bad/iwc_top.lef \
+	    "mem_data[7]" 0.144
+	if python3 scripts/abstract_compare.py $(GRADE_ABSTRACT_REFERENCE) $(GRADE_CHECKS)/abstract-bad/iwc_top.lef iwc_top \
+	    > $(GRADE_CHECKS)/abstract-bad/check.log 2>&1; then \
+	    cat $(GRADE_CHECKS)/abstract-bad/check.log; echo "the check passed a moved pin"; exit 1; fi
+	grep "^abstract: FAIL pin mem_data\[7\] shapes differ" $(GRADE_CHECKS)/abstract-bad/check.log
+	@echo "the abstract check failed on the moved pin, as it must"

@@ -41,3 +41,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 036,2026-12-22,5bbe2a6,iwc_top_eco1,release,0.120,0.000,0.0112,0,0,22541,139137,signoff --release in the working copy on the rebuilt ECO layout: SIGNOFF PASS 31 checks with lock frozen goals levels and record passing; 187 minutes on 14 threads; release 1.1 tagged v1.1
 036,2026-12-22,5bbe2a6,iwc_slice,release,0.093,0.000,0.009,0,0,4262,23857,signoff --release in the working copy: SIGNOFF PASS 29 checks with lock and record passing; 15 minutes on 14 threads
 037,2026-12-22,7fc2ab0,iwc_top_eco1,timing,-0.0627,-3.342,0.0092,,,,,released 1.0 slice and 1.1 top timed at 1.000 ns (grade work list): 501 failing endpoints at SS func over the three levels, 130 flat; slice internal -48.9 ps; spine pair 3 -33.0 ps; drain readys -62.7 ps flat; every slice port positive flat (rst_core_n +41.8 ps); hold and shift pass
+038,2026-12-22,398f7c4,iwc_slice_1ghz,signoff,0.0616,0.000,0.0063,0,0,4248,23535,grade slice at 1.000 ns against the first grade budget: 28 checks pass and record fails (no row yet); utilization 52.9%; SLVT 0.3%; drop 0.53% of 0.8%; power 66.7 mW; 22.6 minutes on 8 threads
