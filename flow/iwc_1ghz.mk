@@ -37,6 +37,9 @@ grade_check = rm -rf $(2) && mkdir -p $(2) && { $(call grade_sdcs,$(1)/constrain
 
 grade-constraints-check:
 	$(call grade_check,.,$(GRADE)/constraints)
+	$(call grade_budget,$(GRADE_FLAT)/before/iwc_slice_budget.tcl,$(GRADE_FLAT)/before/bits,$(GRADE)/constraints/revised)
+	cmp <(tail -n +2 $(GRADE)/constraints/revised/iwc_slice_budget.tcl) <(tail -n +2 $(GRADE_BUDGET)) \
+	    || { echo "$(GRADE_BUDGET) differs from the revision of the first flat run"; exit 1; }
 
 # A grade copy whose clock is edited, and a budget table that moves one port,
 # must each fail the check.
@@ -78,27 +81,39 @@ $(GRADE_TOP_DESIGN) $(GRADE_SLICE_DESIGN) &: $(GRADE)/stamps/sources.md5
 	    $(GRADE_CONSTRAINTS) $(GRADE_SLICE_DESIGN)
 
 # SLICE
-# The 1.x slice rules, run on the grade's folder, RTL and constraints.
+# The 1.x slice rules, run on the grade's folder, RTL and constraints. The
+# chains keep each clock gate's flops together, since the hold buffers that
+# hops between gated branches took passed the slice's 53% (run 039).
 IWC_SLICE_1GHZ := build/iwc_slice_1ghz
 GRADE_SLICE_VARS = IWC_SLICE=$(IWC_SLICE_1GHZ) \
     IWC_SLICE_RTL="$(addprefix $(GRADE_SRC)/,$(sort $(wildcard rtl/lib/*.v rtl/slice/*.v)))" \
-    IWC_SLICE_SDC=$(GRADE_CONSTRAINTS)/iwc_slice_func.sdc IWC_SLICE_BUDGET=$(GRADE_BUDGET)
+    IWC_SLICE_SDC=$(GRADE_CONSTRAINTS)/iwc_slice_func.sdc IWC_SLICE_BUDGET=$(GRADE_BUDGET) \
+    IWC_SLICE_SCAN_ORDER=gate
 
 iwc_slice_1ghz-%: grade-sources
 	$(MAKE) --no-print-directory $(GRADE_SLICE_VARS) iwc_slice-$*
 
-# FIRST BUDGET
-# From the absolute needs of each port at the grade's period, in the released
-# layouts timed at 1.000 ns (the work list's tables of bits, kept under runs/).
-# A port whose needs pass the period takes the shortfall on the side that
-# constraints/1ghz/budget_sides.csv names.
+# BUDGET
+# The first budget comes from the absolute needs of each port at the grade's
+# period, in the released layouts timed at 1.000 ns (the work list's tables
+# of bits, kept under runs/). A port whose needs pass the period takes the
+# shortfall on the side that constraints/1ghz/budget_sides.csv names. The one
+# revision applies the same rule to the grade's first flat run, kept in
+# runs/1ghz/flat/before with the first budget, so each side keeps half of
+# each port's flat slack. The latest of the two is the grade's table.
 GRADE_FIRST := runs/1ghz/first
+GRADE_REVISED := runs/1ghz/revised
+GRADE_FLAT := runs/1ghz/flat
+# $(1) budget timed, $(2) tables of bits, $(3) folder written
+grade_budget = mkdir -p $(3) && python3 scripts/grade_budget.py $(1) $(2) $(GRADE_PERIOD) \
+    $(GRADE_CONSTRAINTS)/budget_sides.csv $(3)/budget.csv $(3)/iwc_slice_budget.tcl
 .PHONY: grade-budget
 grade-budget:
-	mkdir -p $(GRADE_FIRST)
-	python3 scripts/grade_budget.py constraints/iwc_slice_budget.tcl runs/1ghz/worklist/bits $(GRADE_PERIOD) \
-	    $(GRADE_CONSTRAINTS)/budget_sides.csv $(GRADE_FIRST)/budget.csv $(GRADE_FIRST)/iwc_slice_budget.tcl
-	cp $(GRADE_FIRST)/iwc_slice_budget.tcl $(GRADE_BUDGET)
+	$(call grade_budget,constraints/iwc_slice_budget.tcl,runs/1ghz/worklist/bits,$(GRADE_FIRST))
+	cmp $(GRADE_FIRST)/iwc_slice_budget.tcl $(GRADE_FLAT)/before/iwc_slice_budget.tcl \
+	    || { echo "the first flat run was timed on another budget"; exit 1; }
+	$(call grade_budget,$(GRADE_FLAT)/before/iwc_slice_budget.tcl,$(GRADE_FLAT)/before/bits,$(GRADE_REVISED))
+	cp $(GRADE_REVISED)/iwc_slice_budget.tcl $(GRADE_BUDGET)
 
 # WORK LIST
 # The released layouts (the 1.0 slice and the 1.1 top) timed with the grade's
@@ -118,14 +133,17 @@ grade-worklist-flat:
 
 # TOP
 # The 1.x top rules, run on the grade's folders, RTL and constraints, with
-# the grade slice's routed views.
+# the grade slice's routed views. Synthesis leaves out the full adder, whose
+# sum output took 50 to 100 ps a stage at SS: the line hash in front of the
+# fabric address registers, built of three of them, missed 1.000 ns by 17 ps
+# once the hold buffers that the same ends need were in (run 039).
 IWC_TOP_1GHZ := build/iwc_top_1ghz
 IWC_TOP_1GHZ_SYNTH := build/iwc_top_1ghz_synth
 GRADE_TOP_VARS = IWC_TOP=$(IWC_TOP_1GHZ) IWC_TOP_SYNTH=$(IWC_TOP_1GHZ_SYNTH) \
     IWC_TOP_RTL="$(addprefix $(GRADE_SRC)/,$(wildcard rtl/lib/*.v rtl/slice/*.v rtl/top/*.v))" \
     IWC_TOP_SDC=$(GRADE_CONSTRAINTS)/iwc_top_func.sdc IWC_TOP_SHIFT_SDC=$(GRADE_CONSTRAINTS)/iwc_top_shift.sdc \
     IWC_SLICE_VIEWS=$(IWC_SLICE_1GHZ)/final IWC_TOP_CONFIG=signoff/iwc_top_1ghz.toml \
-    IWC_TOP_ECO_SIGNOFF=build/signoff/iwc_top_1ghz-finished
+    IWC_TOP_ECO_SIGNOFF=build/signoff/iwc_top_1ghz-finished IWC_TOP_SYNTH_DONT_USE="FAx1_ASAP7_75t_*"
 
 iwc_top_1ghz-%: grade-sources
 	$(MAKE) --no-print-directory $(GRADE_TOP_VARS) iwc_top-$*
@@ -186,3 +204,26 @@ grade-abstract-check-bad:
 	    cat $(GRADE_CHECKS)/abstract-bad/check.log; echo "the check passed a moved pin"; exit 1; fi
 	grep "^abstract: FAIL pin mem_data\[7\] shapes differ" $(GRADE_CHECKS)/abstract-bad/check.log
 	@echo "the abstract check failed on the moved pin, as it must"
+
+# FLAT TIMING
+# The grade's first flat run is kept in runs/1ghz/flat/before with the budget
+# that it ran on, and the run on the final layouts after the revision in
+# runs/1ghz/flat/after, with the comparison beside them.
+.PHONY: grade-flat-first grade-flat-after grade-flat-compare
+# $(1) folder of the tables
+grade_flat = mkdir -p $(1)/bits $(GRADE_CHECKS)/flat-$(notdir $(1)) && \
+    $(MAKE) --no-print-directory flat-timing FLAT_TOP=$(IWC_TOP_1GHZ)/final FLAT_SLICE=$(IWC_SLICE_1GHZ)/final \
+        FLAT_SDC_DIR=$(GRADE_CONSTRAINTS) FLAT_TABLES=$(1) FLAT=$(GRADE_CHECKS)/flat-$(notdir $(1)); \
+    status=$$?; for bits in $(GRADE_CHECKS)/flat-$(notdir $(1))/*_bits.csv; do \
+        gzip -9 -n -c $$bits > $(1)/bits/$$(basename $$bits).gz; done; \
+    cp $(GRADE_BUDGET) $(1)/iwc_slice_budget.tcl; exit $$status
+
+grade-flat-first:
+	$(call grade_flat,$(GRADE_FLAT)/before)
+
+grade-flat-after:
+	$(call grade_flat,$(GRADE_FLAT)/after)
+
+grade-flat-compare:
+	python3 scripts/flat_compare.py $(GRADE_FLAT)/before/iwc_slice_budget.tcl $(GRADE_FLAT)/after/iwc_slice_budget.tcl \
+	    $(GRADE_FLAT)/before $(GRADE_FLAT)/after $(GRADE_FLAT)/compare.csv

@@ -62,11 +62,16 @@ $(IWC_SLICE)/2_pdn.odb $(IWC_SLICE)/2_pdn.def &: $(IWC_SLICE)/1_floorplan.odb $(
 	$(call iwc_slice_stage,pdn,INPUT_DB=$<)
 
 # SCAN
+# The chain order follows location alone, or with gate the clock gate groups
+# too (flow/iwc_slice/scan.tcl).
+IWC_SLICE_SCAN_ORDER ?= location
 iwc_slice-scan: $(IWC_SLICE)/3_scan.odb
-$(IWC_SLICE_STAMPS)/scan.md5: flow/iwc_slice/scan.tcl flow/iwc_slice/setup.tcl FORCE
+$(IWC_SLICE_STAMPS)/scan_settings: FORCE
+	@$(call settings_stamp,SCAN_ORDER=$(IWC_SLICE_SCAN_ORDER))
+$(IWC_SLICE_STAMPS)/scan.md5: flow/iwc_slice/scan.tcl flow/iwc_slice/setup.tcl $(IWC_SLICE_STAMPS)/scan_settings FORCE
 	@$(content_stamp)
 $(IWC_SLICE)/3_scan.odb $(IWC_SLICE)/3_scan.def &: $(IWC_SLICE)/2_pdn.odb $(IWC_SLICE_STAMPS)/scan.md5
-	$(call iwc_slice_stage,scan,INPUT_DB=$<)
+	$(call iwc_slice_stage,scan,INPUT_DB=$< SCAN_ORDER=$(IWC_SLICE_SCAN_ORDER))
 
 # PLACEMENT
 iwc_slice-place: $(IWC_SLICE)/4_place.odb

@@ -13,15 +13,16 @@ IWC_TOP_SDC := constraints/iwc_top_func.sdc
 # lanes were rebuilt as trees in the output queues, with twice the wires at
 # the spine foot.
 IWC_TOP_KEEP_MODULES := iwc_station
+IWC_TOP_SYNTH_DONT_USE ?=
 iwc_top-synth: $(IWC_TOP_SYNTH)/iwc_top.v
 $(IWC_TOP_SYNTH)/stamps/settings: FORCE
-	@$(call settings_stamp,$(IWC_TOP_KEEP_MODULES))
+	@$(call settings_stamp,$(IWC_TOP_KEEP_MODULES)$(if $(IWC_TOP_SYNTH_DONT_USE), dont_use $(IWC_TOP_SYNTH_DONT_USE)))
 $(IWC_TOP_SYNTH)/stamps/synth.md5: $(IWC_TOP_SYNTH)/stamps/settings $(IWC_TOP_RTL) $(IWC_TOP_SDC) tools/synth.tcl FORCE
 	@$(content_stamp)
 $(IWC_TOP_SYNTH)/iwc_top.v: $(IWC_TOP_SYNTH)/stamps/synth.md5
 	mkdir -p $(@D)
 	DESIGN_NAME=iwc_top VERILOG_FILES="$(IWC_TOP_RTL)" SYNTH_BLACKBOXES=iwc_slice SYNTH_RESETS= \
-	    SYNTH_KEEP_MODULES="$(IWC_TOP_KEEP_MODULES)" \
+	    SYNTH_KEEP_MODULES="$(IWC_TOP_KEEP_MODULES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE) $(IWC_TOP_SYNTH_DONT_USE)" \
 	    SDC_FILE=$(IWC_TOP_SDC) LIB_FILES="$(SS_LIB_FILES)" SYNTH_EFFORT=medium \
 	    RESULTS_DIR=$(@D) REPORTS_DIR=$(@D) \
 	    $(SYNTH) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }

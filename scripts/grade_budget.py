@@ -78,7 +78,7 @@ def main():
     for pattern, direction, delay in budget:
         port = pattern.rstrip("*")
         bits = [key for key in flat if key[0] == port and key in alone]
-        row = {"port": pattern, "direction": direction, "released_ps": delay}
+        row = {"port": pattern, "direction": direction, "before_ps": delay}
         if not bits:
             grade = period // 2
             row.update({"grade_ps": grade, "basis": "no path at SS in mode func, half the period"})
@@ -111,7 +111,7 @@ def main():
     if unused:
         fail(f"{sides_path} names ports that are not short: {sorted(unused)}")
 
-    columns = ["port", "direction", "released_ps", "slice_need_ps", "top_need_ps", "spare_ps", "worst_bit",
+    columns = ["port", "direction", "before_ps", "slice_need_ps", "top_need_ps", "spare_ps", "worst_bit",
                "worst_context", "grade_ps", "slice_share_ps", "basis"]
     with open(out_csv, "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=columns)
@@ -128,7 +128,7 @@ def main():
             handle.write(f"    {row['port']:<{width}} {row['direction']:<7} {row['grade_ps']}\n")
         handle.write("}\n")
     for row in rows:
-        print(f"grade_budget: {row['port']:<{width}} {row['direction']:<6} {row['released_ps']:>4} -> "
+        print(f"grade_budget: {row['port']:<{width}} {row['direction']:<6} {row['before_ps']:>4} -> "
               f"{row['grade_ps']:>4} ps  slice needs {row.get('slice_need_ps', '-'):>6}, "
               f"top needs {row.get('top_need_ps', '-'):>6}  ({row['basis']})")
 

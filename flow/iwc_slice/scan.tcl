@@ -47,6 +47,28 @@ set keyed [lsort -integer -index 1 $keyed]
 set keyed [lsort -integer -index 0 $keyed]
 set ordered [lmap entry $keyed {lindex $entry 3}]
 
+# With SCAN_ORDER=gate the flops behind one clock gate are kept together,
+# each group in serpentine order and the groups in the order of their first
+# flop. A hop between two gated branches sees their skew, and such hops took
+# nearly every hold buffer on the scan inputs (4,095 of 4,128 in run 039).
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "gate"} {
+    set groups [dict create]
+    foreach flop $ordered {
+        set driver [[$flop findITerm CLK] getNet]
+        set gate ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate [[$iterm getInst] getName]
+            }
+        }
+        dict lappend groups $gate $flop
+    }
+    set ordered [concat {*}[dict values $groups]]
+    puts "scan: [dict size $groups] clock gate groups kept together"
+} elseif {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) ne "location"} {
+    error "scan: SCAN_ORDER $::env(SCAN_ORDER) is neither location nor gate"
+}
+
 set chains $::env(SCAN_CHAINS)
 set length [expr {int(ceil(double([llength $ordered]) / $chains))}]
 for {set chain 0} {$chain < $chains} {incr chain} {

@@ -1,4 +1,4 @@
-port,direction,released_ps,slice_need_ps,top_need_ps,spare_ps,worst_bit,worst_context,grade_ps,slice_share_ps,basis
+port,direction,before_ps,slice_need_ps,top_need_ps,spare_ps,worst_bit,worst_context,grade_ps,slice_share_ps,basis
 ib_valid,input,595,203.4,259.5,537.1,ib_valid,u_slice_7,530,470,spare split evenly
 ib_beat,input,595,210.9,243.7,545.4,ib_beat,u_slice_7,520,480,spare split evenly
 ib_data*,input,625,218.7,445.2,336.1,ib_data[105],u_slice_7,615,385,spare split evenly
