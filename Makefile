@@ -30,6 +30,7 @@ help:
 	@echo "make signoff   every level rebuilt to GDS and signed off, release 1.0 and then its ECO (outside CI)"
 	@echo "make handoff   both levels' views, layouts, budget, pin orders and flat timing in build/handoff, from make signoff's files"
 	@echo "make handoff-eco1  the same for release 1.1 in build/handoff-eco1, from the ECO'd top's final files"
+	@echo "make signoff-1ghz  both levels of the 1 GHz grade rebuilt to GDS and signed off, with the grade's checks"
 
 # FUNCTION
 # Each level runs the same bench; the slice is tested where it stands.
@@ -62,14 +63,53 @@ SIGNOFF_ROUTED := SCAN_SLICE_NETLIST=$(IWC_SLICE)/final/iwc_slice.v \
 
 signoff:
 	$(MAKE) iwc_slice-final
-	$(SIGNOFF) run signoff/iwc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/iwc_slice
+	$(MAKE) $(SIGNOFF_OUT)/iwc_slice.done
 	$(MAKE) iwc_top-final
-	$(SIGNOFF) run signoff/iwc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/iwc_top
+	$(MAKE) $(SIGNOFF_OUT)/iwc_top.done
 	$(MAKE) $(SIGNOFF_ROUTED) scan-sim-slice scan-sim-top targets-slice targets-top \
 	    flat-timing latency xcheck iwc_slice-check iwc_top-check
 	$(MAKE) eco1-final
-	$(SIGNOFF) run signoff/iwc_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/iwc_top_eco1
+	$(MAKE) $(SIGNOFF_OUT)/iwc_top_eco1.done
 	$(MAKE) eco1-checks
+
+# A whole sign-off run is repeated only when its inputs or flags change: the
+# committed sources, constraints and configurations, and the level's own
+# layout, netlist and views. A run that fails leaves no done mark, so it is
+# repeated. $(1) configuration, $(2) the level's built inputs
+SIGNOFF_SOURCES = $(shell git ls-files rtl tb eco constraints signoff designs models flow/iwc_top/power_sources.toml \
+    flow/iwc_top_eco1/frozen.toml)
+define signoff_run
+$(SIGNOFF_OUT)/$(1).inputs: $(SIGNOFF_SOURCES) $(2) FORCE
+	@mkdir -p $$(@D) && { md5sum $$(filter-out FORCE,$$^); echo "flags $(SIGNOFF_FLAGS)"; } > $$@.new && \
+	    if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$(SIGNOFF_OUT)/$(1).done: $(SIGNOFF_OUT)/$(1).inputs
+	rm -f $$@
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1)
+	cp $$< $$@
+endef
+signoff_layout = $(addprefix $(1)/,$(2).def $(2).gds $(2).v)
+$(eval $(call signoff_run,iwc_slice,$(call signoff_layout,$(IWC_SLICE)/final,iwc_slice) $(IWC_SLICE)/synth/iwc_slice.v))
+$(eval $(call signoff_run,iwc_top,$(call signoff_layout,$(IWC_TOP)/final,iwc_top) $(IWC_TOP_SYNTH)/iwc_top.v \
+    $(IWC_SLICE)/final/iwc_slice.gds $(IWC_SLICE)/final/iwc_slice.lef $(foreach corner,SS TT FF,$(IWC_SLICE)/final/iwc_slice_$(corner).lib)))
+$(eval $(call signoff_run,iwc_top_eco1,$(call signoff_layout,$(IWC_TOP_ECO1_FINAL),iwc_top) $(ECO1_SYNTH)/iwc_top.v \
+    $(IWC_SLICE)/final/iwc_slice.gds $(IWC_SLICE)/final/iwc_slice.lef $(foreach corner,SS TT FF,$(IWC_SLICE)/final/iwc_slice_$(corner).lib)))
+
+# 1 GHZ GRADE
+# Both grade levels built and signed off, then the grade's project checks.
+# Release 1.0 and 1.1 are neither built nor judged here, except the 1.1
+# top's abstract, which the grade's must equal.
+.PHONY: signoff-1ghz
+signoff-1ghz:
+	$(MAKE) iwc_slice_1ghz-final
+	$(MAKE) $(SIGNOFF_OUT)/iwc_slice_1ghz.done
+	$(MAKE) iwc_top_1ghz-final
+	$(MAKE) $(SIGNOFF_OUT)/iwc_top_1ghz.done
+	$(MAKE) grade-checks grade-abstract-check
+$(eval $(call signoff_run,iwc_slice_1ghz,$(call signoff_layout,$(IWC_SLICE_1GHZ)/final,iwc_slice) \
+    $(IWC_SLICE_1GHZ)/synth/iwc_slice.v))
+$(eval $(call signoff_run,iwc_top_1ghz,$(call signoff_layout,$(IWC_TOP_1GHZ)/final,iwc_top) $(IWC_TOP_1GHZ_SYNTH)/iwc_top.v \
+    $(IWC_SLICE_1GHZ)/final/iwc_slice.gds $(IWC_SLICE_1GHZ)/final/iwc_slice.lef \
+    $(foreach corner,SS TT FF,$(IWC_SLICE_1GHZ)/final/iwc_slice_$(corner).lib)))
 
 # CONTINUOUS INTEGRATION
 ci: function eco1-bench grade-ci iwc_slice-place iwc_slice-check iwc_slice-check-bad iwc_slice-equiv iwc_slice-equiv-bad early latency latency-bad xcheck xcheck-bad scan-sim-slice scan-sim-slice-bad

@@ -28,6 +28,7 @@ HANDOFF_TOP_SIGNOFF ?= build/signoff/iwc_top
 HANDOFF_FLAT_TABLES ?= runs/flat/after
 HANDOFF_FLAT_LOGS ?= build/flat
 HANDOFF_SDC_HELPER ?= /opt/signoff/sdc.tcl
+HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_WORK ?= build/checks/$(notdir $(HANDOFF))
 HANDOFF_PLAIN_SDC ?= $(HANDOFF_WORK)/sdc
 
@@ -36,7 +37,7 @@ HANDOFF_SCRIPTS := scripts/handoff_layout.py scripts/handoff_pack.py scripts/han
 
 HANDOFF_SOURCES = --slice-final $(HANDOFF_SLICE_FINAL) --top-final $(HANDOFF_TOP_FINAL) \
     --top-views $(HANDOFF_TOP_VIEWS) --slice-signoff $(HANDOFF_SLICE_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF) \
-    --flat-tables $(HANDOFF_FLAT_TABLES) --flat-logs $(HANDOFF_FLAT_LOGS) --constraints constraints \
+    --flat-tables $(HANDOFF_FLAT_TABLES) --flat-logs $(HANDOFF_FLAT_LOGS) --constraints $(HANDOFF_CONSTRAINTS) \
     --plain-sdc $(HANDOFF_PLAIN_SDC)
 
 # The final files that the views read are held as they are (make -o), so that
@@ -123,7 +124,7 @@ HANDOFF_PARASITICS_iwc_slice ?= $(HANDOFF_SLICE_FINAL)/iwc_slice.spef
 HANDOFF_PARASITICS_iwc_top ?= $(HANDOFF_TOP_FINAL)/iwc_top.spef
 handoff_libs_iwc_slice = $($(1)_LIB_FILES) $(MACRO_LIBS)
 handoff_libs_iwc_top = $($(1)_LIB_FILES) $(HANDOFF_SLICE_FINAL)/iwc_slice_$(1).lib
-handoff_inputs_iwc_slice = $(HANDOFF_DB_iwc_slice) $(HANDOFF_PARASITICS_iwc_slice) constraints/iwc_slice_budget.tcl
+handoff_inputs_iwc_slice = $(HANDOFF_DB_iwc_slice) $(HANDOFF_PARASITICS_iwc_slice) $(HANDOFF_CONSTRAINTS)/iwc_slice_budget.tcl
 handoff_inputs_iwc_top = $(HANDOFF_DB_iwc_top) $(HANDOFF_PARASITICS_iwc_top) $(HANDOFF_SLICE_FINAL)/iwc_slice_$(1).lib
 HANDOFF_SDC_LABELS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
     $(foreach corner,$(HANDOFF_SDC_CORNERS),$(level)_$(mode)_$(corner))))
@@ -139,12 +140,12 @@ handoff_session = LIB_FILES="$(call handoff_libs_$(1),$(2))" INPUT_DB=$(HANDOFF_
 # $(1) level, $(2) mode, $(3) corner
 define handoff_sdc_rule
 $(HANDOFF_PLAIN_SDC)/stamps/$(1)_$(2)_$(3): FORCE
-	@$$(call handoff_stamp,scripts/handoff_sdc.tcl constraints/$(1)_$(2).sdc $(HANDOFF_SDC_HELPER) \
+	@$$(call handoff_stamp,scripts/handoff_sdc.tcl $(HANDOFF_CONSTRAINTS)/$(1)_$(2).sdc $(HANDOFF_SDC_HELPER) \
 	    $(call handoff_inputs_$(1),$(3)))
 $(HANDOFF_PLAIN_SDC)/$(1)_$(2)_$(3).sdc: $(HANDOFF_PLAIN_SDC)/stamps/$(1)_$(2)_$(3)
 	@mkdir -p $$(@D)/logs
 	@echo "plain SDC of $(1), $(2) at $(3)"
-	@$(call handoff_session,$(1),$(3),constraints/$(1)_$(2).sdc,scripts/handoff_sdc.tcl,SDC_OUT=$$@.new) \
+	@$(call handoff_session,$(1),$(3),$(HANDOFF_CONSTRAINTS)/$(1)_$(2).sdc,scripts/handoff_sdc.tcl,SDC_OUT=$$@.new) \
 	    > $$(@D)/logs/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $$(@D)/logs/$(1)_$(2)_$(3).log; exit 1; }
 	@mv $$@.new $$@
 endef
@@ -167,7 +168,7 @@ HANDOFF_SDC_TOLERANCE ?= 0.01
 handoff_level = iwc_$(word 2,$(subst _, ,$(1)))
 handoff_mode = $(word 3,$(subst _, ,$(1)))
 handoff_corner = $(word 4,$(subst _, ,$(1)))
-handoff_project_sdc = constraints/$(call handoff_level,$(1))_$(call handoff_mode,$(1)).sdc
+handoff_project_sdc = $(HANDOFF_CONSTRAINTS)/$(call handoff_level,$(1))_$(call handoff_mode,$(1)).sdc
 
 # $(1) label, $(2) SDC read, $(3) arcs written
 handoff_arcs = $(call handoff_session,$(call handoff_level,$(1)),$(call handoff_corner,$(1)),$(2),\
@@ -190,7 +191,7 @@ handoff-sdc-arcs-bad: scripts/handoff_sdc_arcs.tcl scripts/handoff_sdc_compare.p
 	python3 tests/cases/handoff_sdc_delay.py $(HANDOFF_PLAIN_SDC)/iwc_top_func_SS.sdc $(HANDOFF_SDC_BAD)/iwc_top_func_SS.sdc \
 	    mem_ready 5
 	@echo "port arcs of iwc_top_func_SS, with the project's SDC and the changed plain SDC"
-	@$(call handoff_arcs,iwc_top_func_SS,constraints/iwc_top_func.sdc,$(HANDOFF_SDC_BAD)/project/iwc_top_func_SS.csv)
+	@$(call handoff_arcs,iwc_top_func_SS,$(HANDOFF_CONSTRAINTS)/iwc_top_func.sdc,$(HANDOFF_SDC_BAD)/project/iwc_top_func_SS.csv)
 	@$(call handoff_arcs,iwc_top_func_SS,$(HANDOFF_SDC_BAD)/iwc_top_func_SS.sdc,$(HANDOFF_SDC_BAD)/plain/iwc_top_func_SS.csv)
 	@if python3 scripts/handoff_sdc_compare.py $(HANDOFF_SDC_BAD) iwc_top_func_SS --tolerance $(HANDOFF_SDC_TOLERANCE) \
 	    --out $(HANDOFF_SDC_BAD)/arcs.rst > $(HANDOFF_SDC_BAD)/compare.log 2>&1; then \
@@ -216,3 +217,22 @@ HANDOFF_ECO1_SETTINGS = HANDOFF=$(HANDOFF_ECO1) HANDOFF_WORK=$(HANDOFF_ECO1_WORK
 .PHONY: handoff-eco1 handoff-eco1-check handoff-eco1-sdc-arcs
 handoff-eco1 handoff-eco1-check handoff-eco1-sdc-arcs: handoff-eco1%:
 	$(MAKE) --no-print-directory handoff$* $(HANDOFF_ECO1_SETTINGS)
+
+# 1 GHZ GRADE
+# Both grade levels, with the grade's constraints and budget, packed by the
+# same rules into a folder of their own. Each level's views are written
+# beside its final files by its flow and read there as they stand. The top's
+# abstract must equal release 1.1's, outline and pins.
+HANDOFF_1GHZ ?= build/handoff-1ghz
+HANDOFF_1GHZ_WORK ?= build/checks/handoff-1ghz
+HANDOFF_1GHZ_SETTINGS = HANDOFF=$(HANDOFF_1GHZ) HANDOFF_WORK=$(HANDOFF_1GHZ_WORK) \
+    HANDOFF_SLICE_FINAL=build/iwc_slice_1ghz/final HANDOFF_TOP_FINAL=build/iwc_top_1ghz/final \
+    HANDOFF_TOP_VIEWS=build/iwc_top_1ghz/final HANDOFF_VIEWS_WRITE=no \
+    HANDOFF_SLICE_SIGNOFF=build/signoff/iwc_slice_1ghz HANDOFF_TOP_SIGNOFF=build/signoff/iwc_top_1ghz \
+    HANDOFF_FLAT_TABLES=$(HANDOFF_1GHZ_WORK)/flat_tables HANDOFF_FLAT_LOGS=$(HANDOFF_1GHZ_WORK)/flat \
+    HANDOFF_CONSTRAINTS=constraints/1ghz
+
+.PHONY: handoff-1ghz handoff-1ghz-check handoff-1ghz-check-bad handoff-1ghz-sdc-arcs handoff-1ghz-sdc-arcs-bad
+handoff-1ghz: grade-abstract-check
+handoff-1ghz handoff-1ghz-check handoff-1ghz-check-bad handoff-1ghz-sdc-arcs handoff-1ghz-sdc-arcs-bad: handoff-1ghz%:
+	$(MAKE) --no-print-directory handoff$* $(HANDOFF_1GHZ_SETTINGS)

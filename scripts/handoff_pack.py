@@ -334,7 +334,7 @@ def pack(args):
         text.write("\n" + "\n".join(notes) + "\n")
         text.write("\nSPEF: sign-off's own extraction of each final layout (SIGNOFF/parasitics/SS.spef and FF.spef).\n"
                    "Liberty of the top: written from the flow's extraction of the same layout (make iwc_top-views),\n"
-                   "as the slice's are. SDC: constraints/LEVEL_MODE.sdc read on the final database and SPEF at\n"
+                   f"as the slice's are. SDC: {args.constraints}/LEVEL_MODE.sdc read on the final database and SPEF at\n"
                    "each corner, with the reference registers of the port delays picked there, and written back\n"
                    "as plain SDC (make handoff-sdc).\n")
     with open(f"{out}/MANIFEST.csv", "w", newline="") as manifest:
