@@ -133,17 +133,19 @@ grade-worklist-flat:
 
 # TOP
 # The 1.x top rules, run on the grade's folders, RTL and constraints, with
-# the grade slice's routed views. Synthesis leaves out the full adder, whose
-# sum output took 50 to 100 ps a stage at SS: the line hash in front of the
-# fabric address registers, built of three of them, missed 1.000 ns by 17 ps
-# once the hold buffers that the same ends need were in (run 039).
+# the grade slice's routed views. The hold stage puts a buffer only where
+# the setup slack through it at SS is 45 ps or more, on the end's pin or
+# further back on its short path, so that about 15 ps are left after a
+# buffer of 30 ps. The line hash in front of the fabric address registers
+# missed 1.000 ns by 17 ps with the buffers on its ends, which the long bits
+# of the hash pass too (run 039).
 IWC_TOP_1GHZ := build/iwc_top_1ghz
 IWC_TOP_1GHZ_SYNTH := build/iwc_top_1ghz_synth
 GRADE_TOP_VARS = IWC_TOP=$(IWC_TOP_1GHZ) IWC_TOP_SYNTH=$(IWC_TOP_1GHZ_SYNTH) \
     IWC_TOP_RTL="$(addprefix $(GRADE_SRC)/,$(wildcard rtl/lib/*.v rtl/slice/*.v rtl/top/*.v))" \
     IWC_TOP_SDC=$(GRADE_CONSTRAINTS)/iwc_top_func.sdc IWC_TOP_SHIFT_SDC=$(GRADE_CONSTRAINTS)/iwc_top_shift.sdc \
     IWC_SLICE_VIEWS=$(IWC_SLICE_1GHZ)/final IWC_TOP_CONFIG=signoff/iwc_top_1ghz.toml \
-    IWC_TOP_ECO_SIGNOFF=build/signoff/iwc_top_1ghz-finished IWC_TOP_SYNTH_DONT_USE="FAx1_ASAP7_75t_*"
+    IWC_TOP_ECO_SIGNOFF=build/signoff/iwc_top_1ghz-finished IWC_TOP_ECO_EXTRA="ECO_SETUP_FLOOR=45"
 
 iwc_top_1ghz-%: grade-sources
 	$(MAKE) --no-print-directory $(GRADE_TOP_VARS) iwc_top-$*

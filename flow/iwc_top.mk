@@ -197,11 +197,12 @@ $(IWC_TOP_ECO_PARASITICS)/SS.spef $(IWC_TOP_ECO_PARASITICS)/FF.spef &: $(IWC_TOP
 	    --out $(IWC_TOP_ECO_SIGNOFF) > $(IWC_TOP)/logs/eco_parasitics.log 2>&1
 	test -s $(IWC_TOP_ECO_PARASITICS)/SS.spef && test -s $(IWC_TOP_ECO_PARASITICS)/FF.spef \
 	    || { tail -20 $(IWC_TOP)/logs/eco_parasitics.log; exit 1; }
+IWC_TOP_ECO_EXTRA ?=
 IWC_TOP_ECO_ENV = \
     ECO_PARASITICS=$(IWC_TOP_ECO_PARASITICS) \
     ECO_HOLD_TARGET=28 \
     ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
-    ECO_PORT_BUFFER=BUFx2_ASAP7_75t_R
+    ECO_PORT_BUFFER=BUFx2_ASAP7_75t_R$(if $(IWC_TOP_ECO_EXTRA), $(IWC_TOP_ECO_EXTRA))
 
 $(IWC_TOP_STAMPS)/eco_settings: FORCE
 	@$(call settings_stamp,$(IWC_TOP_ECO_ENV))

@@ -16,6 +16,23 @@ iwc_slice,setup_slack_ns,0.093333
 iwc_slice,synth_cells,16805
 iwc_slice,timed_endpoints,32032
 iwc_slice,wire_length_um,200244
+iwc_slice_1ghz,bench_cycles,7908
+iwc_slice_1ghz,bench_lines_per_kcycle,2001
+iwc_slice_1ghz,bench_llc_only_lines_per_kcycle,1001
+iwc_slice_1ghz,bench_one_slice_lines_per_kcycle,501
+iwc_slice_1ghz,bench_random_lines_per_kcycle,1394
+iwc_slice_1ghz,cell_area_um2,4076.13
+iwc_slice_1ghz,core_area_um2,20376.1
+iwc_slice_1ghz,die_area_um2,21014.6
+iwc_slice_1ghz,excepted_endpoints,0
+iwc_slice_1ghz,exceptions,2
+iwc_slice_1ghz,hold_slack_ns,0.011873
+iwc_slice_1ghz,period_ns,1
+iwc_slice_1ghz,power_mw,66.6714
+iwc_slice_1ghz,setup_slack_ns,0.060859
+iwc_slice_1ghz,synth_cells,16854
+iwc_slice_1ghz,timed_endpoints,32032
+iwc_slice_1ghz,wire_length_um,198527
 iwc_top,bench_cycles,7609
 iwc_top,bench_lines_per_kcycle,2001
 iwc_top,bench_llc_only_lines_per_kcycle,1001

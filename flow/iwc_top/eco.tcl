@@ -60,6 +60,32 @@ proc hold_slack {pin} {
 
 report_eco "before"
 
+# With ECO_SETUP_FLOOR set, a hold buffer goes on the first input pin of the
+# end's short path, counted from the end, through which the setup slack at
+# SS is at least the floor. Ends behind a deep cone, such as the line hash,
+# then get their delay on the branches that only short paths take.
+proc setup_through {pin} {
+    set path [lindex [find_timing_paths -path_delay max -corner ss -through $pin] 0]
+    if {$path eq ""} {
+        return 1e6
+    }
+    return [sta::time_sta_ui [$path slack]]
+}
+
+proc hold_pin {end floor} {
+    set path [lindex [find_timing_paths -path_delay min -corner ff -to [get_pins $end]] 0]
+    foreach pin [[$path path] pins] {
+        if {[get_property $pin direction] ne "input" || [get_property $pin is_register_clock]
+            || [$pin is_top_level_port]} {
+            continue
+        }
+        if {[setup_through $pin] >= $floor} {
+            return $pin
+        }
+    }
+    return ""
+}
+
 # HOLD ENDS
 # Only ends behind an input port are taken. Their reference register is
 # chosen when the constraints are read, here before the parasitics, and
@@ -100,6 +126,14 @@ foreach end $ends {
     set chain 0
     while {$slack < $target && $chain < 4} {
         set pin [get_pins $end]
+        if {[info exists ::env(ECO_SETUP_FLOOR)]} {
+            set pin [hold_pin $end $::env(ECO_SETUP_FLOOR)]
+            if {$pin eq ""} {
+                puts [format "eco: %s left at %+.1f ps, no pin of its short path has %s ps of setup" $end $slack \
+                    $::env(ECO_SETUP_FLOOR)]
+                break
+            }
+        }
         lappend touched [get_full_name [get_nets -of_objects $pin]]
         set buffer [insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin \
             -buffer_name eco_hold_$index -net_name eco_hold_net_$index]
