@@ -68,11 +68,27 @@ adders in a row. At SS the path from ``in0_addr[6]`` was:
 At FF the shortest bit passes only two of the adders, and the same end needs
 about 60 ps of delay for hold, so the hold buffers sit in front of the
 register on every bit of the hash. The hold stage raised these ends from
-+9.4 to +32.5 ps, which took them under zero for setup. A faster hash
-shortens the long bits more than the short ones. Synthesis of the grade's
-top now leaves out ``FAx1`` (``IWC_TOP_SYNTH_DONT_USE`` in
-``flow/iwc_1ghz.mk``), the library's only full adder, whose sum output has a
-single drive.
++9.4 to +32.5 ps, which took them under zero for setup.
+
+Two fixes were tried on that cause:
+
+* Synthesis of the grade's top without ``FAx1``, the library's only full
+  adder, whose sum output has a single drive. The hash then needs XOR gates,
+  but the output queues' counts of stored lines, which the drain readys
+  reach, became chains of AO33 gates. The top then missed by 44.4 ps after
+  the clock tree, from ``llc_ready`` to ``u_scheduler.eligible_llc[4]``,
+  where the first top had +3.9 ps, and the build was stopped there. The
+  setting was withdrawn.
+* A hold stage that puts each buffer where the setup slack through it at SS
+  is at least a floor, on the end's own pin if it has the room, or else on
+  the first pin further back on the end's short path that has it
+  (``ECO_SETUP_FLOOR`` in ``flow/iwc_top/eco.tcl``). Tried on this run's
+  finished layout and sign-off parasitics, a floor of 40 ps left setup at
+  +11.5 ps with every end raised to the target, and 50 ps left +25.3 ps
+  with one hash end at +24.5 ps of hold, under the 28 ps target. The grade
+  takes 45 ps, so that about 15 ps remain after a buffer of 30 ps. Without
+  the option, the 1.x top's hold stage gave the same DEF, netlist and SPEF
+  as before in a scratch folder.
 
 Rebudget
 --------
