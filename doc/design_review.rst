@@ -276,3 +276,75 @@ specification and one is not taken.
      - The patched bench, written from the updated interface section, in
        sign-off's gate simulation of the ECO's final netlist: all twelve runs
        pass (run 034).
+
+1 GHz grade review
+------------------
+
+The 1 GHz grade (release 1.2) was reviewed against the requirements and the
+specification's grade section, with the grade's budgets recomputed by
+reading. All four findings are fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Every 1.x path with less than 176 ps of setup slack fails at
+       1.000 ns, not only the three worst. Scaling the 1.x split of
+       ``scan_in`` (+30 ps flat at 1.000 ns) gives the slice 343 ps of
+       input delay, so the slice alone sees -13 ps where flat timing has
+       +30 ps.
+     - high
+     - Before any build the released layouts are timed at 1.000 ns, each
+       level alone and flat in all eight contexts, at SS and FF in both
+       modes, and every failing endpoint is put in a path class. The first
+       budget comes from each port's absolute needs in those layouts, the
+       spare split evenly, with a named side for any shortfall.
+     - Run 037: 501 failing endpoints in seven classes, every slice port
+       positive flat. Run 038: the first budget from the needs, no port
+       short. Run 039: the grade's first flat run and the one revision.
+   * - G2
+     - The 1.x slice is at 52.9% routed in its outline, so any sizing,
+       buffering or extra hold buffer passes 53%, and the die leaves no
+       height to grow.
+     - high
+     - SLVT first, cell area counted at each stage, and the outline widened
+       at the same height only where 53% of the grade's routed cells needs
+       it.
+     - The floorplan check on the placed grade slice in CI (utilization
+       with growth), and the routed figure in ``make signoff-1ghz``. Runs
+       038 and 039 record the area at every stage. Against the revised
+       budget the slice read 53.5%, from hold buffers on scan hops between
+       clock gates; with the chains kept by gate it reads 52.0% in the 1.x
+       outline (run 039).
+   * - G3
+     - The grade's sign-off verdict does not cover flat timing,
+       utilization, SLVT share, decision latency or the scan and four-state
+       simulations, so a grade miss there would not stop a release. Grade
+       rows under 1.x keys would excuse a 1.x failure, and a ``make
+       signoff`` that holds the grade would read open for the released
+       design.
+     - high
+     - Release 1.2 needs both grade configurations at SIGNOFF PASS, every
+       grade check passing and no grade row pending. Grade rows carry the
+       grade's own keys (``iwc_slice_1ghz``, ``iwc_top_1ghz``,
+       ``flat_timing_1ghz`` and so on). ``make signoff`` stays 1.0 and 1.1,
+       and ``make signoff-1ghz`` builds the grade.
+     - ``make signoff-1ghz`` with ``make grade-checks``, and the release
+       runs, recorded per release in the README.
+   * - G4
+     - A register added to the outbound lane makes the grant round trip 9
+       cycles against about 8 credits, so a port carries 8/9 of a line per
+       cycle (1,778 lines per 1,000 cycles against 2,000).
+     - medium
+     - An added stage brings its queue depth in the same change, derived
+       edge by edge. SLVT, spine repeaters and placement come first.
+     - No stage was added: the grade closed in the implementation, with the
+       RTL of release 1.1 unchanged. The locked bench passes on it with
+       2,001 lines per 1,000 cycles in the workload, 1,001 in the LLC-only
+       run and 501 in the one-slice run (run 038).

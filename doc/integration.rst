@@ -519,3 +519,39 @@ Release 1.1 (the drain stall counters) is packed by ``make handoff-eco1``
 into ``build/handoff-eco1``, by the same rules. It holds the ECO'd top with
 its own views, sign-off extraction, plain SDC and flat timing, and the slice
 of release 1.0 as it stands.
+
+1 GHz grade
+-----------
+
+The grade (release 1.2) is release 1.1's function with ``clk_core`` at
+1.000 ns. It drops into the same floorplan: ``iwc_top`` keeps 1.1's outline
+(353.646 x 833.76 um), its 2,416 pins shape for shape, the pin order and the
+layers, which ``make grade-abstract-check`` compares with 1.1's abstract.
+The slice keeps its outline, pin edge and pin order. What differs for
+integration:
+
+============================ ======================================= =======================================
+Item                         Releases 1.0 and 1.1                    1 GHz grade
+============================ ======================================= =======================================
+``clk_core``                 1.176 ns                                1.000 ns
+fabric port delays           470 ps, input and output                470 ps, input and output
+register port, scan shift    5 ns on ``clk_reg``, 10 ns shift        the same
+scan ports on ``clk_core``   588 ps                                  500 ps
+views                        ``build/handoff``, ``build/handoff-     ``build/handoff-1ghz``
+                             eco1``
+constraints                  ``constraints/``                        ``constraints/1ghz``, written from the
+                                                                     1.x files with the grade's period
+slice budget                 ``constraints/iwc_slice_budget.tcl``    ``constraints/1ghz/iwc_slice_budget.tcl``
+macro power for the drop     3.0, 0.6, 1.0 mW                        3.53, 0.71, 1.18 mW
+static drop share            slice 1.0%, top 1.5%                    slice 0.8%, top 1.7%
+============================ ======================================= =======================================
+
+The grade's Liberty, SPEF and plain SDC hold only for 1.000 ns and must not
+be mixed with a 1.x view. ``make handoff-1ghz`` packs both grade levels by
+the rules above, with the grade's constraints and budget table, after
+checking the top's abstract against 1.1's.
+
+The grade's slice budget was derived from each port's absolute needs in the
+released layouts timed at 1.000 ns and revised once from the grade's first
+flat run, splitting each port's flat slack evenly (runs 038 and 039). One
+table still serves all eight instances.

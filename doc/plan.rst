@@ -893,3 +893,122 @@ final layout they see it at SS +3.2 ps (``u_queue_llc.stall``) and +4.8 ps
 +3.5 ps and +3.1 ps for the two port registers beside them. The counter
 flops hang on the nearest leaves of the register block, whose flops see the
 clock 4.8 to 21.4 ps before that mean, as their neighbours do.
+
+1 GHz grade (release 1.2)
+-------------------------
+
+The grade is release 1.1's function with ``clk_core`` at 1.000 ns, in the
+same footprint. The top keeps 1.1's outline, pins, pin order and layers, and
+the slice keeps its outline, pin edge and pin order. What changes:
+
+================================ ========================= =========================
+Item                             Releases 1.0 and 1.1      1 GHz grade
+================================ ========================= =========================
+``clk_core``                     1.176 ns                  1.000 ns
+``clk_reg``, scan shift          10 ns                     10 ns
+fabric port delays               470 ps                    470 ps
+scan ports on ``clk_core``       588 ps (half the period)  500 ps (half the period)
+throughput, workload             2,000 lines per 1,000     2,000 lines per 1,000
+                                 cycles (108.8 GB/s)       cycles (128 GB/s)
+macro power for the drop         3.0, 0.6, 1.0 mW          3.53, 0.71, 1.18 mW
+static drop, slice + top         1.0% + 1.5%               0.8% + 1.7%
+slice budget                     one set, revised once     the grade's own set,
+                                                           revised once
+================================ ========================= =========================
+
+The grade builds from release 1.1's patched sources in folders of its own
+(``build/iwc_slice_1ghz``, ``build/iwc_top_1ghz``). Its SDC files are
+written from the 1.x files by ``scripts/grade_constraints.py``, which sets
+the core period and the half-period scan budgets to the grade's and leaves
+every other line as it is. Each copy sources the budget table beside it in
+``constraints/1ghz``.
+
+Work list
+~~~~~~~~~
+
+At 1.000 ns every 1.x path with less than 176 ps of setup slack fails. The
+released layouts timed at the grade's clocks (run 037) give the work list:
+
+==================== ========= ======== ===============================================
+Class                Endpoints WNS      Worst path
+==================== ========= ======== ===============================================
+slice internal       8         -48.9 ps input queue to the counter macro's read address
+spine pair 3         42        -33.0 ps station 3's outbound stage to an output queue
+drain readys         21        -62.7 ps ``llc_ready`` to the scheduler (flat)
+fabric ports         1         -21.9 ps ``in1_addr[26]`` to its port stage (flat)
+spine pair 2         2         -5.4 ps  steering to station 2's inbound stage
+==================== ========= ======== ===============================================
+
+Every slice boundary path stays positive flat, the least being
+``rst_core_n`` (+41.8 ps) and ``scan_in`` (+84.9 ps). Built for 1.000 ns,
+the slice and the top close all of these classes in the implementation, and
+the RTL of release 1.1 is unchanged.
+
+Budget
+~~~~~~
+
+The first grade budget is not scaled from 1.x. For each bit of each port
+the slice needs the period less the port's delay and its slack in the slice
+alone, and the top needs the delay and the slack alone less the worst flat
+slack over the eight contexts. A port group takes the largest need of each
+side, and the spare, the period less both needs, is split evenly:
+
+* the top's share is its need plus half the spare, rounded up to 5 ps, and
+  the slice keeps the rest of the period;
+* a port whose needs pass the period takes the shortfall on a side named in
+  ``constraints/1ghz/budget_sides.csv``, with its reason. At 1.000 ns no
+  port is short, so the file names none;
+* ``scan_en`` has no path in mode func and takes half the period.
+
+The thinnest ports of the first budget were ``rst_core_n`` (41.8 ps spare,
+625 ps) and ``scan_in`` (84.9 ps spare, 740 ps). The one revision applies
+the same rule to the grade's first flat run (run 039), so each side keeps
+half of each port's flat slack there. ``runs/1ghz/first/budget.csv`` and
+``runs/1ghz/revised/budget.csv`` hold both tables with every need.
+
+Slice
+~~~~~
+
+Synthesis at 1.000 ns with the 1.x settings gives 16,847 cells, and the
+flow's repairs meet the period with 0.8% SLVT. The revised budget left the
+routed slice at 53.5%, over the 53% target, because of hold buffers on scan
+hops between flops behind different clock gates. The grade's chains keep the
+flops of each clock gate together, which takes the hold buffers on scan
+inputs from 4,128 to 57, and the slice routes at 52.0% (4,158 um2 of cells,
+6,444 um2 of macros, 20,376 um2 of core). The outline therefore stays
+114.966 x 182.790 um, and the spine, its tracks and the top's floorplan are
+those of 1.x.
+
+Top
+~~~
+
+The top is built with the 1.x settings. Its hold stage runs on sign-off's
+extraction as in 1.x, with one difference: each hold buffer goes on the
+input pin of the end's short path that has the most setup slack through it
+at SS, and only if that is 45 ps or more, so that about 15 ps remain after a
+buffer of 30 ps. The line hash in front of the fabric address registers is
+three full adders deep on its long bits and two on its short ones, and its
+capture clock at SS comes 87 ps before the reference register of the port
+delay once the 5% derates are applied to about 650 ps of insertion. With the
+hold buffers on the ends, which the long bits pass too, those ends missed by
+17 ps (run 039). Placed by slack, the buffers go on the short bits' branches,
+and sign-off passes the top (run 040).
+
+The fabric inputs are where the grade is thinnest. Their delays count from
+the mean clock arrival over all registers, which the stations up the spine
+pull late, while the port stages, the output queues and the scheduler sit
+near the root of the tree. At SS the reference register sees the clock about
+130 ps after those registers once the derates are applied. The drain
+readys had +17.0 ps at the finish stage of the final top and -3.5 ps in a
+build with the line hash moved behind the port registers (run 040).
+
+Power
+~~~~~
+
+The 2.5% static drop per rail is shared anew from the measured 850 MHz
+figures (0.45% in the slice and 1.28% at the top), which scale by the access
+rate to about 0.53% and 1.51%. The slice gets 0.8% (5.6 mV of 0.7 V) and
+the top 1.7% (11.9 mV). Macro power for the drop is scaled by 1000/850 to
+3.53 mW per data macro, 0.71 mW per tag macro and 1.18 mW for the counter
+macro, 21.0 mW per slice and 168 mW for the eight (estimate). The grade's
+slice drops 0.53% (run 038).

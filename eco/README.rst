@@ -22,3 +22,13 @@ The patched copy is synthesized with the 1.0 settings (``make eco1-synth``)
 and signed off under ``signoff/iwc_top_eco1.toml``. ``make eco1-final`` builds
 the ECO on the 1.0 top's final database, as the specification describes in
 section "ECO 1: drain stall counters (release 1.1)".
+
+1 GHz grade
+-----------
+
+The grade (release 1.2) builds from the copy that the patches above give, in
+a copy of its own under ``build/1ghz/src`` (``make grade-sources``). A
+change of the grade's own would be a patch in ``eco/1ghz/``, applied after
+these in name order. There is none: the grade's timing closed with release 1.1's RTL
+(run 040). The line hash change that was tried there is kept in
+``runs/1ghz/line_hash.patch`` and is not applied.

@@ -231,3 +231,10 @@ grade-flat-after:
 grade-flat-compare:
 	python3 scripts/flat_compare.py $(GRADE_FLAT)/before/iwc_slice_budget.tcl $(GRADE_FLAT)/after/iwc_slice_budget.tcl \
 	    $(GRADE_FLAT)/before $(GRADE_FLAT)/after $(GRADE_FLAT)/compare.csv
+
+# PICTURE
+.PHONY: grade-image
+grade-image:
+	mkdir -p doc/figures
+	DEF_FILE=$(IWC_SLICE_1GHZ)/final/iwc_slice.def IMAGE=doc/figures/iwc_slice_1ghz_routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/iwc_slice/image.tcl

@@ -50,7 +50,7 @@ load_ff = 4
 name = "iwc_slice"
 lef = "$views/iwc_slice.lef"
 gds = "build/iwc_slice_1ghz/final/iwc_slice.gds"
-report = "build/signoff/iwc_slice_1ghz"
+report = "build/signoff/iwc_slice_1ghz/report.json"
 lib = { slow = "$views/iwc_slice_$slow.lib", typical = "$views/iwc_slice_$typical.lib", fast = "$views/iwc_slice_$fast.lib" }
 
 [[macro]]

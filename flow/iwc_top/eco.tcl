@@ -60,10 +60,10 @@ proc hold_slack {pin} {
 
 report_eco "before"
 
-# With ECO_SETUP_FLOOR set, a hold buffer goes on the first input pin of the
-# end's short path, counted from the end, through which the setup slack at
-# SS is at least the floor. Ends behind a deep cone, such as the line hash,
-# then get their delay on the branches that only short paths take.
+# With ECO_SETUP_FLOOR set, a hold buffer goes on the input pin of the end's
+# short path with the most setup slack through it at SS, if that is at least
+# the floor. Ends behind a deep cone, such as the line hash, then get their
+# delay on the branches that only short paths take.
 proc setup_through {pin} {
     set path [lindex [find_timing_paths -path_delay max -corner ss -through $pin] 0]
     if {$path eq ""} {
@@ -74,16 +74,20 @@ proc setup_through {pin} {
 
 proc hold_pin {end floor} {
     set path [lindex [find_timing_paths -path_delay min -corner ff -to [get_pins $end]] 0]
+    set best ""
+    set most $floor
     foreach pin [[$path path] pins] {
         if {[get_property $pin direction] ne "input" || [get_property $pin is_register_clock]
             || [$pin is_top_level_port]} {
             continue
         }
-        if {[setup_through $pin] >= $floor} {
-            return $pin
+        set slack [setup_through $pin]
+        if {$slack >= $most} {
+            set best $pin
+            set most $slack
         }
     }
-    return ""
+    return $best
 }
 
 # HOLD ENDS

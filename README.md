@@ -205,8 +205,11 @@ Known weaknesses, found by the runs or by reasoning:
   ports by the gearbox; it survived in run 032 and was proved equivalent in
   run 034, with the same RTL and bench (runs 032 and 034).
 * Release 1.1: sign-off's frozen check counts 1,266 rerouted nets where the
-  ECO stage counts 1,169 (runs 033 and 036); the two lists have not been
-  compared, so the difference is not explained.
+  ECO stage counts 1,169 (runs 033 and 036). The 97 more are 80 old D nets
+  deleted with their drivers, which the stage's list leaves out, 6 nets of
+  the hold stage, and 11 neighbours whose wires the router moved while it
+  rerouted the edited nets (`scripts/eco_rerouted.py`, run 033's record).
+  Why the router moved those 11 is not known.
 * Release 1.1: the path from each stall flop to its counter crosses about
   190 um of the south region. Before the ECO's hold stage it was the worst
   setup path at SS (+93.3 ps); the stall flops' SDFHx4 drive moves it behind
