@@ -44,3 +44,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 038,2026-12-22,398f7c4,iwc_slice_1ghz,signoff,0.0616,0.000,0.0063,0,0,4248,23535,grade slice at 1.000 ns against the first grade budget: 28 checks pass and record fails (no row yet); utilization 52.9%; SLVT 0.3%; drop 0.53% of 0.8%; power 66.7 mW; 22.6 minutes on 8 threads
 039,2026-12-22,f9c7ba4-dirty,iwc_top_1ghz,eco,-0.0169,-0.029,0.0173,,,,,first grade top at 1.000 ns: sign-off slack of the finished layout +45.8 ps and +3.6 ps; after the hold stage 3 fabric address ends fail (hash of three full adders and four hold buffers); flat: every slice boundary positive (least +128.9 ps setup and +27.6 ps hold); the one rebudget from this run
 039,2026-12-22,f9c7ba4-dirty,iwc_slice_1ghz,finish,0.0627,0.000,0.0092,0,,4158,21030,grade slice against the revised budget: by location 53.5% utilization (6102 hold buffers; 4095 on scan hops between clock gates); chains grouped by clock gate 52.0% with 1977 hold buffers
+040,2026-12-22,5c6a4f4,iwc_top_1ghz,signoff,0.0091,0.000,0.0048,0,0,,146965,grade top whole run with --record: 26 checks pass (slack drc lvs equiv gatesim mutants among them); power ir levels failed on the macro report path and passed alone after the fix (drop 1.49% of 1.7%; power 609.5 mW); 235 minutes on 8 threads
+040,2026-12-22,5c6a4f4,iwc_slice_1ghz,signoff,0.0609,0.000,0.0119,0,0,4076,21030,grade slice whole run with --record against the revised budget: SIGNOFF PASS 28 checks; utilization 52.0%; drop 0.53%

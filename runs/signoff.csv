@@ -51,6 +51,23 @@ iwc_top,setup_slack_ns,0.120132
 iwc_top,synth_cells,89900
 iwc_top,timed_endpoints,142466
 iwc_top,wire_length_um,3.19401e+06
+iwc_top_1ghz,bench_cycles,7908
+iwc_top_1ghz,bench_lines_per_kcycle,2001
+iwc_top_1ghz,bench_llc_only_lines_per_kcycle,1001
+iwc_top_1ghz,bench_one_slice_lines_per_kcycle,501
+iwc_top_1ghz,bench_random_lines_per_kcycle,1394
+iwc_top_1ghz,cell_area_um2,23939.4
+iwc_top_1ghz,core_area_um2,291631
+iwc_top_1ghz,die_area_um2,294856
+iwc_top_1ghz,excepted_endpoints,308
+iwc_top_1ghz,exceptions,18
+iwc_top_1ghz,hold_slack_ns,0.004795
+iwc_top_1ghz,max_delays_ns,11
+iwc_top_1ghz,period_ns,1
+iwc_top_1ghz,setup_slack_ns,0.009097
+iwc_top_1ghz,synth_cells,90106
+iwc_top_1ghz,timed_endpoints,142730
+iwc_top_1ghz,wire_length_um,3.20714e+06
 iwc_top_eco1,bench_cycles,7762
 iwc_top_eco1,bench_lines_per_kcycle,2001
 iwc_top_eco1,bench_llc_only_lines_per_kcycle,1001

@@ -15,6 +15,80 @@ east edge, the tag macros in a column in the logic, and every signal pin on
 M4 on the west edge, which faces the spine. The routed top of the closing run
 (run 028) is in `doc/figures/iwc_top_routed.png`.
 
+## 1 GHz grade (release 1.2, in progress)
+
+The 1 GHz grade is release 1.1's function with `clk_core` at 1.000 ns, in the
+same footprint: the top keeps 1.1's outline, pins, pin order and layers, and
+the slice its outline, pin edge and pin order. It builds from release 1.1's
+patched sources in folders of its own (`build/iwc_slice_1ghz`,
+`build/iwc_top_1ghz`), with constraints that `scripts/grade_constraints.py`
+writes from the unchanged 1.x files (`constraints/1ghz`) and a slice budget
+of its own. The RTL of release 1.1 is unchanged. `make signoff-1ghz` builds
+and signs off both grade levels and runs the grade's checks; `make signoff`
+still builds and judges releases 1.0 and 1.1 only. The specification's
+section "1 GHz grade (release 1.2)" derives the grade's budgets, drop shares
+and outline.
+
+![Routed grade slice, run 040](doc/figures/iwc_slice_1ghz_routed.png)
+
+The routed grade slice (the layout of runs 039 and 040, 114.97 x 182.79 um,
+the 1.x outline at 52.0%).
+
+### Targets and results (1 GHz grade)
+
+Figures come from the layouts that commit `5c6a4f4` rebuilds, run 040 unless
+another run is named.
+
+| Target | Measured | Source |
+|---|---|---|
+| Work list: the released layouts timed at 1.000 ns, failing endpoints by class | 501 endpoints in seven classes; every slice port positive flat | run 037 |
+| Slice signed off at 1.000 ns | SIGNOFF PASS, 28 checks, with `--record` | run 040 |
+| Top signed off at 1.000 ns | not yet by one whole run: 26 checks passed in the whole run, and power, ir and levels, which failed there on a configuration error, passed in a run of their own after the fix | run 040 |
+| Setup at SS / hold at FF, slice | +60.9 ps / +11.9 ps | run 040 |
+| Setup at SS / hold at FF, top | +9.1 ps / +4.8 ps, sign-off extraction | run 040 |
+| First budget from absolute needs, one rebudget from the first flat run | made; no port short; `runs/1ghz/first`, `runs/1ghz/revised`, `runs/1ghz/flat/compare.csv` | runs 038, 039 |
+| Flat timing, every slice boundary path in all eight contexts | all positive at SS and FF in both modes: least setup +101.3 ps, least hold +30.8 ps | `make grade-flat-after` |
+| Slice utilization 53%, die area 20,800 to 21,700 um2 | 52.0%, routed; 21,014.6 um2 (the 1.x outline) | run 040 |
+| Static drop, slice 0.8% / top 1.7% | slice 0.53%; top 1.49% (estimates) | run 040 |
+| SLVT at most 32% per level | slice 0.8%, top 26.0% | `make grade-checks` |
+| Decision latency at most 8 cycles | 5 cycles at every slice | `make grade-checks` |
+| Scan shift through every chain, four-state reset check | 2 slice and 9 top chains pass; no unknown sample | `make grade-checks` |
+| Floorplan rules, channels at most 10 um | pass; 2.97 um | `make grade-checks` |
+| Top abstract equal to release 1.1's | 353.646 x 833.76 um, 2,416 pins, 2,621 shapes | `make grade-abstract-check` |
+| Throughput of the locked bench, 2,000 lines per 1,000 cycles (128 GB/s) | 2,001; LLC-only 1,001; one slice 501 | runs 038, 040 |
+
+### Status (1 GHz grade)
+
+The grade slice is signed off (SIGNOFF PASS with `--record`). The grade
+top is built and every sign-off check has passed on its layout, but not in
+one whole run: the first whole run (run 040) failed power, ir and levels
+because the configuration named the slice's run folder, not its
+`report.json`, and those three then passed alone. A whole run of the top,
+the release runs and the hand-off come next. `signoff/pending` holds no row.
+
+Closed for the grade: the work list, both budgets, the slice (signed off with
+`--record`), the flat timing after the rebudget, and the grade's project
+checks on the final layouts. Open: the top's sign-off and its
+`runs/signoff.csv` rows, the release runs, the hand-off (`make handoff-1ghz`
+is written but has not been run, since it needs the top's sign-off
+extraction), and release 1.2 itself.
+
+Found on the way, each with its run:
+
+* The line hash in front of the fabric address registers leaves the
+  narrowest window at 1.000 ns. Its long bits pass three full adders and its
+  short bits two, and its capture clock comes about 130 ps before the port
+  delays' reference register at SS once the derates are applied. The flow's
+  extraction reads those ends at -1.6 ps in the top alone and -9.3 ps flat,
+  where sign-off's passes them (run 040).
+* The drain readys kept +17.0 ps at the finish stage of the final top, but
+  missed by 3.5 ps in a build of the same design with the line hash moved
+  behind the port registers (run 040).
+* The grade slice's scan chains keep each clock gate's flops together.
+  Ordered by place alone, as in 1.x, the slice passed 53% on hold buffers of
+  scan hops between gated branches (run 039).
+
+
 ## Release 1.1: drain stall counters
 
 Release 1.1 is release 1.0 with one functional ECO on the top. Two read-only
