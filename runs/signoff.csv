@@ -64,6 +64,7 @@ iwc_top_1ghz,exceptions,18
 iwc_top_1ghz,hold_slack_ns,0.004795
 iwc_top_1ghz,max_delays_ns,11
 iwc_top_1ghz,period_ns,1
+iwc_top_1ghz,power_mw,609.481
 iwc_top_1ghz,setup_slack_ns,0.009097
 iwc_top_1ghz,synth_cells,90106
 iwc_top_1ghz,timed_endpoints,142730
