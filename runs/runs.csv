@@ -46,3 +46,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 039,2026-12-22,f9c7ba4-dirty,iwc_slice_1ghz,finish,0.0627,0.000,0.0092,0,,4158,21030,grade slice against the revised budget: by location 53.5% utilization (6102 hold buffers; 4095 on scan hops between clock gates); chains grouped by clock gate 52.0% with 1977 hold buffers
 040,2026-12-22,5c6a4f4,iwc_top_1ghz,signoff,0.0091,0.000,0.0048,0,0,,146965,grade top whole run with --record: 26 checks pass (slack drc lvs equiv gatesim mutants among them); power ir levels failed on the macro report path and passed alone after the fix (drop 1.49% of 1.7%; power 609.5 mW); 235 minutes on 8 threads
 040,2026-12-22,5c6a4f4,iwc_slice_1ghz,signoff,0.0609,0.000,0.0119,0,0,4076,21030,grade slice whole run with --record against the revised budget: SIGNOFF PASS 28 checks; utilization 52.0%; drop 0.53%
+041,2026-12-22,2485d28,iwc_top_1ghz,release,0.0091,0.000,0.0048,0,0,23939,146965,release run of 1.2: SIGNOFF PASS 30 checks (lock levels record among them); drop 1.49% of 1.7%; power 609.5 mW; 88 minutes on 10 threads; power figure recorded first by a power and levels run
+041,2026-12-22,2485d28,iwc_slice_1ghz,release,0.0609,0.000,0.0119,0,0,4076,21030,release run of 1.2: SIGNOFF PASS 29 checks (lock and record among them); utilization 52.0%; drop 0.53% of 0.8%; 18 minutes on 4 threads

@@ -15,7 +15,7 @@ east edge, the tag macros in a column in the logic, and every signal pin on
 M4 on the west edge, which faces the spine. The routed top of the closing run
 (run 028) is in `doc/figures/iwc_top_routed.png`.
 
-## 1 GHz grade (release 1.2, in progress)
+## 1 GHz grade (release 1.2)
 
 The 1 GHz grade is release 1.1's function with `clk_core` at 1.000 ns, in the
 same footprint: the top keeps 1.1's outline, pins, pin order and layers, and
@@ -36,20 +36,21 @@ the 1.x outline at 52.0%).
 
 ### Targets and results (1 GHz grade)
 
-Figures come from the layouts that commit `5c6a4f4` rebuilds, run 040 unless
-another run is named.
+Figures come from the layouts that commit `2485d28` (release 1.2) rebuilds,
+run 041 unless another run is named. Runs 040 and 041 gave the same figures
+on layouts built on two machines.
 
 | Target | Measured | Source |
 |---|---|---|
 | Work list: the released layouts timed at 1.000 ns, failing endpoints by class | 501 endpoints in seven classes; every slice port positive flat | run 037 |
-| Slice signed off at 1.000 ns | SIGNOFF PASS, 28 checks, with `--record` | run 040 |
-| Top signed off at 1.000 ns | not yet by one whole run: 26 checks passed in the whole run, and power, ir and levels, which failed there on a configuration error, passed in a run of their own after the fix | run 040 |
+| Slice signed off at 1.000 ns | SIGNOFF PASS, 29 checks, with `--release` (recorded in run 040) | run 041 |
+| Top signed off at 1.000 ns | SIGNOFF PASS, 30 checks, in one whole run with `--release` | run 041 |
 | Setup at SS / hold at FF, slice | +60.9 ps / +11.9 ps | run 040 |
-| Setup at SS / hold at FF, top | +9.1 ps / +4.8 ps, sign-off extraction | run 040 |
+| Setup at SS / hold at FF, top | +9.1 ps / +4.8 ps, sign-off extraction | run 041 |
 | First budget from absolute needs, one rebudget from the first flat run | made; no port short; `runs/1ghz/first`, `runs/1ghz/revised`, `runs/1ghz/flat/compare.csv` | runs 038, 039 |
 | Flat timing, every slice boundary path in all eight contexts | all positive at SS and FF in both modes: least setup +101.3 ps, least hold +30.8 ps | `make grade-flat-after` |
 | Slice utilization 53%, die area 20,800 to 21,700 um2 | 52.0%, routed; 21,014.6 um2 (the 1.x outline) | run 040 |
-| Static drop, slice 0.8% / top 1.7% | slice 0.53%; top 1.49% (estimates) | run 040 |
+| Static drop, slice 0.8% / top 1.7% | slice 0.53%; top 1.49% (estimates) | run 041 |
 | SLVT at most 32% per level | slice 0.8%, top 26.0% | `make grade-checks` |
 | Decision latency at most 8 cycles | 5 cycles at every slice | `make grade-checks` |
 | Scan shift through every chain, four-state reset check | 2 slice and 9 top chains pass; no unknown sample | `make grade-checks` |
@@ -59,19 +60,22 @@ another run is named.
 
 ### Status (1 GHz grade)
 
-The grade slice is signed off (SIGNOFF PASS with `--record`). The grade
-top is built and every sign-off check has passed on its layout, but not in
-one whole run: the first whole run (run 040) failed power, ir and levels
-because the configuration named the slice's run folder, not its
-`report.json`, and those three then passed alone. A whole run of the top,
-the release runs and the hand-off come next. `signoff/pending` holds no row.
+The grade is signed off. Release 1.2 is commit `2485d28`, tagged `v1.2`:
+`signoff run signoff/NAME.toml --release` gave SIGNOFF PASS for both grade
+configurations in a clean working copy of that commit (run 041), every grade
+check passed on the same layouts (`make grade-checks`,
+`make grade-abstract-check`), and `signoff/pending` holds no row. The top's
+power figure was recorded by a power and levels run just before (run 041),
+since run 040's whole run had not measured it.
 
-Closed for the grade: the work list, both budgets, the slice (signed off with
-`--record`), the flat timing after the rebudget, and the grade's project
-checks on the final layouts. Open: the top's sign-off and its
-`runs/signoff.csv` rows, the release runs, the hand-off (`make handoff-1ghz`
-is written but has not been run, since it needs the top's sign-off
-extraction), and release 1.2 itself.
+`make handoff-1ghz` packs both grade levels (43 files) into
+`build/handoff-1ghz`, and its check passes: pin orders equal to release
+1.1's, the Liberty views' pins equal to the LEFs', and plain SDCs per mode and
+corner. `make handoff-1ghz-sdc-arcs` finds the 48,288 port arcs of the
+plain SDCs equal to the project's within 0.01 ps, and each check fails on its
+bad input (`handoff-1ghz-check-bad`, `handoff-1ghz-sdc-arcs-bad`). Still
+open: a clean checkout's whole `make signoff-1ghz` in one go, since its
+stages and sign-off runs were run one by one in run 041.
 
 Found on the way, each with its run:
 
@@ -389,3 +393,14 @@ Every figure of the ECO's release run in run 036's table equals run 034's:
 setup +120.1 ps at SS, hold +11.2 ps at FF, 677 cells added, 261 removed,
 none moved. The slice of release 1.1 is that of release 1.0. Nothing is open
 at either level.
+
+Release 1.2, the 1 GHz grade, is commit `2485d28`, tagged `v1.2`. On a new
+machine the grade was built from a clean working copy, and `signoff run
+signoff/NAME.toml --release` gave, in the project's usual folder (run 041):
+
+| Configuration | Release verdict | Checks |
+|---|---|---|
+| `iwc_top_1ghz` | SIGNOFF PASS | 30 passed, lock, levels and record among them; not applicable: frozen, antenna, rebuilt, faults |
+| `iwc_slice_1ghz` | SIGNOFF PASS | 29 passed, lock and record among them; not applicable: frozen, antenna, rebuilt, levels, faults |
+
+Releases 1.0 and 1.1 stand as they were.
