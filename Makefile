@@ -96,14 +96,15 @@ $(eval $(call signoff_run,iwc_top_eco1,$(call signoff_layout,$(IWC_TOP_ECO1_FINA
 
 # 1 GHZ GRADE
 # Both grade levels built and signed off, then the grade's project checks.
-# Release 1.0 and 1.1 are neither built nor judged here, except the 1.1
-# top's abstract, which the grade's must equal.
+# Release 1.0 and 1.1 are not judged here. The 1.1 top is built to its final
+# layout, though, since the grade's top abstract must equal its abstract.
 .PHONY: signoff-1ghz
 signoff-1ghz:
 	$(MAKE) iwc_slice_1ghz-final
 	$(MAKE) $(SIGNOFF_OUT)/iwc_slice_1ghz.done
 	$(MAKE) iwc_top_1ghz-final
 	$(MAKE) $(SIGNOFF_OUT)/iwc_top_1ghz.done
+	$(MAKE) eco1-final
 	$(MAKE) grade-checks grade-abstract-check
 $(eval $(call signoff_run,iwc_slice_1ghz,$(call signoff_layout,$(IWC_SLICE_1GHZ)/final,iwc_slice) \
     $(IWC_SLICE_1GHZ)/synth/iwc_slice.v))
