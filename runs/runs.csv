@@ -40,7 +40,7 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 036,2026-12-22,5bbe2a6,iwc_slice,signoff,0.093,0.000,0.009,0,0,4262,23857,slice rebuilt on a new machine from the release commit for the ECO's levels check: SIGNOFF PASS 29 checks; 24 minutes beside the 1.0 top's build
 036,2026-12-22,5bbe2a6,iwc_top_eco1,release,0.120,0.000,0.0112,0,0,22541,139137,signoff --release in the working copy on the rebuilt ECO layout: SIGNOFF PASS 31 checks with lock frozen goals levels and record passing; 187 minutes on 14 threads; release 1.1 tagged v1.1
 036,2026-12-22,5bbe2a6,iwc_slice,release,0.093,0.000,0.009,0,0,4262,23857,signoff --release in the working copy: SIGNOFF PASS 29 checks with lock and record passing; 15 minutes on 14 threads
-037,2026-12-22,7fc2ab0,iwc_top_eco1,timing,-0.0627,-3.342,0.0092,,,,,released 1.0 slice and 1.1 top timed at 1.000 ns (grade work list): 501 failing endpoints at SS func over the three levels, 130 flat; slice internal -48.9 ps; spine pair 3 -33.0 ps; drain readys -62.7 ps flat; every slice port positive flat (rst_core_n +41.8 ps); hold and shift pass
+037,2026-12-22,7fc2ab0,iwc_top_eco1,timing,-0.0627,-3.342,0.0092,,,,,released 1.0 slice and 1.1 top timed at 1.000 ns (grade work list): 501 failing endpoints at SS func over the three levels; 130 flat; slice internal -48.9 ps; spine pair 3 -33.0 ps; drain readys -62.7 ps flat; every slice port positive flat (rst_core_n +41.8 ps); hold and shift pass
 038,2026-12-22,398f7c4,iwc_slice_1ghz,signoff,0.0616,0.000,0.0063,0,0,4248,23535,grade slice at 1.000 ns against the first grade budget: 28 checks pass and record fails (no row yet); utilization 52.9%; SLVT 0.3%; drop 0.53% of 0.8%; power 66.7 mW; 22.6 minutes on 8 threads
 039,2026-12-22,f9c7ba4-dirty,iwc_top_1ghz,eco,-0.0169,-0.029,0.0173,,,,,first grade top at 1.000 ns: sign-off slack of the finished layout +45.8 ps and +3.6 ps; after the hold stage 3 fabric address ends fail (hash of three full adders and four hold buffers); flat: every slice boundary positive (least +128.9 ps setup and +27.6 ps hold); the one rebudget from this run
 039,2026-12-22,f9c7ba4-dirty,iwc_slice_1ghz,finish,0.0627,0.000,0.0092,0,,4158,21030,grade slice against the revised budget: by location 53.5% utilization (6102 hold buffers; 4095 on scan hops between clock gates); chains grouped by clock gate 52.0% with 1977 hold buffers
@@ -48,3 +48,8 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 040,2026-12-22,5c6a4f4,iwc_slice_1ghz,signoff,0.0609,0.000,0.0119,0,0,4076,21030,grade slice whole run with --record against the revised budget: SIGNOFF PASS 28 checks; utilization 52.0%; drop 0.53%
 041,2026-12-22,2485d28,iwc_top_1ghz,release,0.0091,0.000,0.0048,0,0,23939,146965,release run of 1.2: SIGNOFF PASS 30 checks (lock levels record among them); drop 1.49% of 1.7%; power 609.5 mW; 88 minutes on 10 threads; power figure recorded first by a power and levels run
 041,2026-12-22,2485d28,iwc_slice_1ghz,release,0.0609,0.000,0.0119,0,0,4076,21030,release run of 1.2: SIGNOFF PASS 29 checks (lock and record among them); utilization 52.0%; drop 0.53% of 0.8%; 18 minutes on 4 threads
+042,2026-12-22,55b7598,iwc_slice_1ghz,signoff,0.0609,0.000,0.0119,0,0,4076,21030,clean checkout's make signoff-1ghz: SIGNOFF PASS 29 checks; figures of run 041
+042,2026-12-22,55b7598,iwc_top_1ghz,signoff,0.0091,0.000,0.0048,0,0,23939,146965,clean checkout's make signoff-1ghz in one go (234 min with 85 waiting for the other clone's runs): SIGNOFF PASS 30 checks; every grade check and the abstract check pass; figures of run 041
+042,2026-12-22,55b7598,iwc_slice,signoff,0.093,0.000,0.009,0,0,4262,23857,clean checkout's make signoff: SIGNOFF PASS 29 checks; figures of run 028
+042,2026-12-22,55b7598,iwc_top,signoff,0.120,0.000,0.0112,0,0,22488,138721,clean checkout's make signoff: SIGNOFF PASS 30 checks in 85 min; drop 1.20% VDD and 1.28% VSS; power 516.6 mW; every project check passes with run 028's figures (flat least setup +172.9 and hold +25.3 ps)
+042,2026-12-22,55b7598,iwc_top_eco1,signoff,0.120,0.000,0.0112,0,0,22541,139137,clean checkout's make signoff in one go (285 min with 69 waiting for the grade's run): SIGNOFF PASS 31 checks; 677 added 261 removed 0 moved; 1266 nets rerouted; power 515.6 mW; eco1-checks pass with run 034's figures
