@@ -336,7 +336,10 @@ reading. All four findings are fixed in the specification.
        ``flat_timing_1ghz`` and so on). ``make signoff`` stays 1.0 and 1.1,
        and ``make signoff-1ghz`` builds the grade.
      - ``make signoff-1ghz`` with ``make grade-checks``, and the release
-       runs, recorded per release in the README.
+       runs, recorded per release in the README. Run 042 ran ``make
+       signoff-1ghz`` and ``make signoff`` whole from clean checkouts of
+       one commit: the grade passed, and releases 1.0 and 1.1 gave their
+       recorded figures.
    * - G4
      - A register added to the outbound lane makes the grant round trip 9
        cycles against about 8 credits, so a port carries 8/9 of a line per

@@ -38,7 +38,9 @@ the 1.x outline at 52.0%).
 
 Figures come from the layouts that commit `2485d28` (release 1.2) rebuilds,
 run 041 unless another run is named. Runs 040 and 041 gave the same figures
-on layouts built on two machines.
+on layouts built on two machines, and so did a clean checkout's whole `make
+signoff-1ghz` at commit `55b7598`, whose design inputs are those of release
+1.2 (run 042).
 
 | Target | Measured | Source |
 |---|---|---|
@@ -73,9 +75,14 @@ since run 040's whole run had not measured it.
 1.1's, the Liberty views' pins equal to the LEFs', and plain SDCs per mode and
 corner. `make handoff-1ghz-sdc-arcs` finds the 48,288 port arcs of the
 plain SDCs equal to the project's within 0.01 ps, and each check fails on its
-bad input (`handoff-1ghz-check-bad`, `handoff-1ghz-sdc-arcs-bad`). Still
-open: a clean checkout's whole `make signoff-1ghz` in one go, since its
-stages and sign-off runs were run one by one in run 041.
+bad input (`handoff-1ghz-check-bad`, `handoff-1ghz-sdc-arcs-bad`).
+
+A clean checkout's `make signoff-1ghz` ran whole at commit `55b7598` (run
+042): both grade configurations gave SIGNOFF PASS, every grade check passed
+and the top abstract equalled release 1.1's, with run 041's figures. In that
+commit the target builds the 1.1 top before the abstract comparison, which
+had read a file that nothing in the target built. Nothing of the grade is
+open.
 
 Found on the way, each with its run:
 
@@ -130,7 +137,8 @@ Figures come from run 034, the ECO's whole sign-off run with `--record` on
 the layouts that commit `cd4f28d` rebuilds, and from the project's checks on
 the same layout (`make eco1-checks`, `make eco1-ready-paths`), unless another
 run is named. The release run of the ECO configuration at commit `5bbe2a6`
-(run 036) gave the same sign-off figures.
+(run 036) gave the same sign-off figures, and so did a clean checkout's
+`make signoff` at commit `55b7598` (run 042).
 
 | Target | Measured | Source |
 |---|---|---|
@@ -154,7 +162,8 @@ run is named. The release run of the ECO configuration at commit `5bbe2a6`
 
 Figures come from the closing run (run 028), a clean `make signoff` at commit
 `234d87e`, unless another run is named, each recorded in `runs/` with a row
-in `runs/runs.csv`. Figures that rest on the abstract SRAM views
+in `runs/runs.csv`. A clean `make signoff` at commit `55b7598` gave the
+same figures (run 042). Figures that rest on the abstract SRAM views
 (typical-only Liberty, no layout) are estimates.
 
 | Target (specification) | Measured | Source |
@@ -211,11 +220,15 @@ The ECO of release 1.1 is signed off. Its whole run under
 `signoff/iwc_top_eco1.toml` (run 034) gives SIGNOFF PASS with the frozen
 check and its own goals passing, and the project's checks pass on its layout
 (`make eco1-checks`). On the machine of runs 031 to 034 the 1.0 layouts were
-rebuilt with the cell counts of run 028, and the slice was signed off again;
-the 1.0 top's whole run was not repeated there, so its figures are those of
-runs 028 and 030. Release 1.1 is commit `5bbe2a6` (tag `v1.1`), whose
+rebuilt with the cell counts of run 028, and the slice was signed off again.
+Release 1.1 is commit `5bbe2a6` (tag `v1.1`), whose
 release runs of the ECO configuration and the slice give SIGNOFF PASS with
 the lock check passing (run 036).
+
+With the grade in the tree, a clean checkout's `make signoff` at commit
+`55b7598` ran whole (run 042): the slice, the 1.0 top and the ECO each gave
+SIGNOFF PASS, every project check passed, and every figure equalled runs
+028 and 034.
 
 The power grid feed points are our assumption of a bump array (40 um, VDD and
 VSS alternating, every bump on two M9 straps of its net) until chip
@@ -350,7 +363,9 @@ that the hold stage reads), signs it off under `signoff/iwc_top_eco1.toml`
 (110 minutes on 12 threads in run 034; the release run of run 036 took
 187 minutes on 14 threads) and runs the project's checks on it (`make
 eco1-checks`: scan shift, the four-state reset check and the decision
-latency on the patched RTL, flat timing, targets and floorplan rules).
+latency on the patched RTL, flat timing, targets and floorplan rules). In
+run 042 the whole target took 285 minutes on 8 sign-off threads, 69 of them
+waiting while a whole run of the grade went first.
 
 `make handoff` packs `build/handoff` for release 1.0 from those final files
 without running a stage again: GDS, LEF, Liberty at SS, TT and FF, netlist,
@@ -363,6 +378,19 @@ by the same rules, from the ECO's final files and its sign-off run with the
 slice of release 1.0; `make handoff-eco1-check` and `make
 handoff-eco1-sdc-arcs` check it. The integration notes
 (`doc/integration.rst`) describe what each view holds.
+
+The 1 GHz grade and its hand-off are built from a clean checkout with
+
+    make signoff-1ghz
+    make handoff-1ghz
+
+`make signoff-1ghz` builds the grade slice and top from release 1.1's
+patched sources, signs each off, builds the 1.1 top for the abstract
+comparison and runs the grade's checks. In run 042 it took 234 minutes on 8
+sign-off threads, 85 of them waiting while whole runs of a `make signoff`
+beside it went first, so about two and a half hours alone. Both targets
+resume after a stop from the stages and sign-off runs already done on the
+same inputs.
 
 ## Release
 
