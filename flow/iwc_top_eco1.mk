@@ -65,7 +65,7 @@ IWC_TOP_ECO1_STAMPS := $(IWC_TOP_ECO1)/stamps
 IWC_TOP_ECO1_FINISHED := $(IWC_TOP_ECO1)/7_finish
 IWC_TOP_ECO1_FINAL := $(IWC_TOP_ECO1)/final
 ECO1_START := $(IWC_TOP_FINAL)
-ECO1_ENV = $(IWC_TOP_ENV) $(IWC_TOP_BACKEND_ENV) RESULTS_DIR=$(IWC_TOP_ECO1) REPORTS_DIR=$(IWC_TOP_ECO1)/reports \
+ECO1_ENV = $(IWC_TOP_ENV) $(IWC_TOP_BACKEND_ENV) ECO_NAME=eco1 RESULTS_DIR=$(IWC_TOP_ECO1) REPORTS_DIR=$(IWC_TOP_ECO1)/reports \
     ECO_EDITS=$(ECO1_CONES)/edits.tcl
 eco1_stage = mkdir -p $(IWC_TOP_ECO1)/reports $(IWC_TOP_ECO1)/logs && \
     $(ECO1_ENV) $(2) $(PNR) $(1) > $(IWC_TOP_ECO1)/logs/$(3).log 2>&1 \
@@ -200,6 +200,7 @@ eco1-checks: $(IWC_TOP_ECO1_FINAL)/iwc_top.def $(ECO1_DESIGN)
 eco1-image: $(IWC_TOP_ECO1_FINAL)/iwc_top.def
 	mkdir -p doc/figures
 	DEF_FILE=$< BLOCK_LEF=$(IWC_SLICE_VIEWS)/iwc_slice.lef IMAGE=doc/figures/iwc_top_eco1_south.png IMAGE_WIDTH=1200 \
+	    ECO_NAME=eco1 IMAGE_FLOPS="u_reg_core.u_stalls_* u_queue_*.stall*" \
 	    IMAGE_AREA="0 0 353.646 96" QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/iwc_top_eco1/image.tcl
 
 # READY PATHS

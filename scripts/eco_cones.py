@@ -10,12 +10,23 @@ netlist are written out as an edit list for the layout's ECO stage, with each
 leaf named by the register, block pin or port that drives it, so that the
 stage can find the same signal in the database whatever its net is called.
 
-usage: LIB_FILES="..." eco_cones.py [--extra-ends FILE] [--patched-netlist FILE]
+A register whose reset or enable changed keeps its name in the RTL but
+not its synthesized name, whose suffix gives the register's kind (such as
+"$_SDFFE_PP0P_"). A new register whose name differs from exactly one old
+register's, that the new netlist lacks, in that suffix alone is taken as the
+same register under the old name, so that the stage changes its inputs in
+place.
+
+usage: LIB_FILES="..." eco_cones.py [--prefix NAME] [--extra-ends FILE]
+           [--patched-netlist FILE] [--renamed-netlist FILE]
            OLD_NETLIST NEW_NETLIST BLOCK_NETLIST OUT_TCL OUT_SUMMARY
 
+--prefix starts the names of the new cells and nets (default eco1).
 --extra-ends names more ends to copy, a cell and pin a line (port and name
 for an output port), such as an equivalence check reported. --patched-netlist
-writes the old netlist with the edits made, for that check.
+writes the old netlist with the edits made, for that check, and
+--renamed-netlist the new netlist with the registers taken as old ones under
+their old names.
 """
 import gzip
 import hashlib
@@ -116,6 +127,15 @@ class Netlist:
         for port, direction in self.ports.items():
             if direction == "input":
                 self.driver[port] = ("", port)
+        self.memo = {}
+
+    def rename(self, old_name, new_name):
+        self.cells[new_name] = self.cells.pop(old_name)
+        for net, (cell, pin) in list(self.driver.items()):
+            if cell == old_name:
+                self.driver[net] = (new_name, pin)
+        for net, pins in self.loads.items():
+            self.loads[net] = [(new_name if cell == old_name else cell, pin) for cell, pin in pins]
         self.memo = {}
 
     def is_leaf_cell(self, name):
@@ -302,6 +322,47 @@ def write_patched(old_path, out_path, old, gates, registers, ends, reference, po
         sys.exit(f"eco_cones: moved {done} of {len(ends)} ends in the patched netlist")
 
 
+REGISTER_KIND = re.compile(r"^(.*)\$_[A-Z0-9]+_$")
+
+
+def same_registers(old, new):
+    """New register names that stand for old registers, as {new: old}."""
+    def base(name):
+        match = REGISTER_KIND.match(name)
+        return match.group(1) if match else None
+
+    gone = {}
+    for name in old.cells:
+        if old.is_leaf_cell(name) and name not in new.cells and base(name):
+            gone.setdefault(base(name), []).append(name)
+    renames = {}
+    for name in sorted(new.cells):
+        if new.is_leaf_cell(name) and name not in old.cells and base(name) in gone:
+            if len(gone[base(name)]) != 1:
+                sys.exit(f"eco_cones: {name} could stand for any of {gone[base(name)]}")
+            old_name = gone[base(name)][0]
+            if old.cells[old_name][0] != new.cells[name][0]:
+                sys.exit(f"eco_cones: {name} is a {new.cells[name][0]} and {old_name} a {old.cells[old_name][0]}")
+            renames[name] = old_name
+    if len(set(renames.values())) != len(renames):
+        sys.exit("eco_cones: two new registers stand for one old register")
+    return renames
+
+
+def write_renamed(path, out_path, renames, ports):
+    """The new netlist with its renamed registers under their old names."""
+    done = 0
+    with open(path) as source, open(out_path, "w") as target:
+        for line in source:
+            match = INSTANCE.match(line)
+            if match and plain(match.group(2)) in renames:
+                line = f"  {match.group(1)} {verilog_name(renames[plain(match.group(2))], ports)} (\n"
+                done += 1
+            target.write(line)
+    if done != len(renames):
+        sys.exit(f"eco_cones: renamed {done} of {len(renames)} registers in the new netlist")
+
+
 def reaches_port(netlist, net):
     """Whether a net's fan-in cone reaches an input port through gates alone."""
     seen = set()
@@ -330,6 +391,7 @@ def main():
     if len(arguments) != 5:
         sys.exit(__doc__)
     old_path, new_path, block_netlist, out_tcl, out_summary = arguments
+    prefix = options.get("--prefix", "eco1")
     extra = set()
     if "--extra-ends" in options:
         with open(options["--extra-ends"]) as handle:
@@ -344,6 +406,11 @@ def main():
     ranges = {"iwc_slice": block_ranges}
     old = Netlist(old_path, pin_directions, ranges)
     new = Netlist(new_path, pin_directions, ranges)
+    renames = same_registers(old, new)
+    for name, old_name in renames.items():
+        new.rename(name, old_name)
+    if "--renamed-netlist" in options:
+        write_renamed(new_path, options["--renamed-netlist"], renames, new.ports)
 
     old_ends = old.ends(pin_directions)
     new_ends = new.ends(pin_directions)
@@ -413,7 +480,7 @@ def main():
 
     def new_net(net):
         if net not in net_names:
-            net_names[net] = f"eco1_net_{len(net_names)}"
+            net_names[net] = f"{prefix}_net_{len(net_names)}"
         return net_names[net]
 
     def reference(net):
@@ -438,7 +505,7 @@ def main():
 
     cell_names = {}
     for index, gate in enumerate(gates):
-        cell_names[gate] = f"eco1_gate_{index}"
+        cell_names[gate] = f"{prefix}_gate_{index}"
 
     gate_list = []
     for gate in gates:
@@ -511,6 +578,9 @@ def main():
         units[unit] = units.get(unit, 0) + 1
     with open(out_summary, "w") as handle:
         handle.write(f"old netlist: {len(old.cells)} cells; new netlist: {len(new.cells)} cells\n")
+        handle.write(f"registers under their old names: {len(renames)}\n")
+        for name, old_name in sorted(renames.items()):
+            handle.write(f"  {name} as {old_name}\n")
         handle.write(f"changed ends: {len(changed)}\n")
         for cell, pin in changed:
             handle.write(f"  end {cell or 'port'}/{pin}\n")

@@ -1,5 +1,8 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. iwc_top setup.tcl]
+# ECO_NAME (eco1, eco2, ...) starts the names of the cells, nets and reports
+# that this stage adds, and its messages.
+set ::eco $::env(ECO_NAME)
 set reports $::env(REPORTS_DIR)
 set db [ord::get_db]
 source $::env(ECO_EDITS)
@@ -36,7 +39,7 @@ foreach name [lsort -unique $port_ends] {
     incr count
 }
 set port_mean [expr {$sum / $count}]
-puts [format "eco1: mean clock arrival at %d clk_core port registers %.1f ps at SS" $count $port_mean]
+puts [format "${::eco}: mean clock arrival at %d clk_core port registers %.1f ps at SS" $count $port_mean]
 
 # A leaf behind a clock gate would gate the new flops too.
 proc behind_gate {inst} {
@@ -81,7 +84,7 @@ foreach net [$block getNets] {
     if {[lsearch -exact [lmap clock $clocks {get_full_name $clock}] clk_core] < 0} continue
     dict set leaves [$net getName] [list $driver [arrival [$sink getName]/CLK]]
 }
-puts "eco1: [dict size $leaves] clk_core leaf nets"
+puts "${::eco}: [dict size $leaves] clk_core leaf nets"
 
 # NETS OF THE START
 # A leaf of a copied cone is found by the register, block pin or port that
@@ -107,11 +110,11 @@ proc start_net {reference} {
     }
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {
-        error "eco1: the start has no $name"
+        error "${::eco}: the start has no $name"
     }
     set net [[$inst findITerm $pin] getNet]
     if {$net eq "NULL"} {
-        error "eco1: $name/$pin has no net in the start"
+        error "${::eco}: $name/$pin has no net in the start"
     }
     return $net
 }
@@ -123,7 +126,7 @@ foreach gate $eco_gates {
     lassign $gate name master_name source connections
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
-        error "eco1: no master $master_name"
+        error "${::eco}: no master $master_name"
     }
     set inst [odb::dbInst_create $block $master $name]
     foreach connection $connections {
@@ -134,7 +137,7 @@ foreach gate $eco_gates {
     }
     lappend added $inst
 }
-puts "eco1: [llength $eco_gates] gates added"
+puts "${::eco}: [llength $eco_gates] gates added"
 
 # REGISTERS
 # Each new flop takes the scan twin of its synthesized master, as in the
@@ -145,7 +148,7 @@ set flop_kind [dict create]
 foreach register $eco_registers {
     lassign $register name master_name clock kind connections
     if {![regexp {^DFFHQN(x[0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> drive library]} {
-        error "eco1: $name is a $master_name, which has no scan twin here"
+        error "${::eco}: $name is a $master_name, which has no scan twin here"
     }
     set name [string map {"[" "\\[" "]" "\\]"} $name]
     set inst [odb::dbInst_create $block [$db findMaster SDFH$drive$library] $name]
@@ -160,7 +163,7 @@ foreach register $eco_registers {
     lappend new_flops $inst
     dict set flop_kind $name $kind
 }
-puts "eco1: [llength $new_flops] flops added"
+puts "${::eco}: [llength $new_flops] flops added"
 
 # ENDS
 # Each changed end leaves its old cone for the new one.
@@ -168,7 +171,7 @@ set orphans {}
 foreach end $eco_ends {
     lassign $end cell pin reference
     if {$cell eq "port"} {
-        error "eco1: output port $pin changed, which this stage does not edit"
+        error "${::eco}: output port $pin changed, which this stage does not edit"
     }
     set iterm [[$block findInst $cell] findITerm $pin]
     set old [$iterm getNet]
@@ -180,7 +183,7 @@ foreach end $eco_ends {
         lappend orphans [$old getName]
     }
 }
-puts "eco1: [llength $eco_ends] ends moved to their new cones"
+puts "${::eco}: [llength $eco_ends] ends moved to their new cones"
 
 # PLACEMENT
 # Each new cell starts at the mean of the start pins it connects to, then of
@@ -228,7 +231,7 @@ for {set round 0} {$round < 6} {incr round} {
 }
 foreach inst $added {
     if {[$inst getPlacementStatus] ne "PLACED"} {
-        error "eco1: [$inst getName] has no placed neighbour"
+        error "${::eco}: [$inst getName] has no placed neighbour"
     }
 }
 
@@ -245,9 +248,9 @@ dict for {name entry} $leaves {
         incr port_leaves
     }
 }
-puts "eco1: $port_leaves leaf nets within [format %.1f $window] ps of the mean"
+puts "${::eco}: $port_leaves leaf nets within [format %.1f $window] ps of the mean"
 set leaf_use [dict create]
-set clock_report [open $reports/eco1_clocks.txt w]
+set clock_report [open $reports/${::eco}_clocks.txt w]
 foreach flop $new_flops {
     lassign [$flop getLocation] x y
     set kind [dict get $flop_kind [$flop getName]]
@@ -265,7 +268,7 @@ foreach flop $new_flops {
         }
     }
     if {$best eq ""} {
-        error "eco1: no leaf net left for [$flop getName]"
+        error "${::eco}: no leaf net left for [$flop getName]"
     }
     lassign $best name driver leaf_arrival
     set net [$block findNet $name]
@@ -276,7 +279,7 @@ foreach flop $new_flops {
         [expr {$leaf_arrival - $port_mean}]]
 }
 close $clock_report
-puts "eco1: [dict size $leaf_use] leaf nets clock the new flops"
+puts "${::eco}: [dict size $leaf_use] leaf nets clock the new flops"
 
 # SCAN
 # Each group of new flops, the port registers and the counters, is stitched
@@ -314,7 +317,7 @@ proc stitch_group {flops} {
         set host_distance $distance
     }
     if {$host eq ""} {
-        error "eco1: no chain flop to stitch behind"
+        error "${::eco}: no chain flop to stitch behind"
     }
     set keyed {}
     foreach flop $flops {
@@ -334,7 +337,7 @@ proc stitch_group {flops} {
     set next_inst [$host_next getInst]
     $host_next disconnect
     $host_next connect $previous
-    puts [format "eco1: %d flops stitched between %s and %s, %.1f um from the host" [llength $order] \
+    puts [format "${::eco}: %d flops stitched between %s and %s, %.1f um from the host" [llength $order] \
         [$host getName] [$next_inst getName] [microns $host_distance]]
 }
 
@@ -397,12 +400,12 @@ while {[llength $orphans]} {
         lappend orphans [$input_net getName]
     }
 }
-set removed_report [open $reports/eco1_removed.txt w]
+set removed_report [open $reports/${::eco}_removed.txt w]
 foreach entry $removed {
     puts $removed_report [join $entry " "]
 }
 close $removed_report
-puts "eco1: [llength $removed] start cells removed with their dead cones"
+puts "${::eco}: [llength $removed] start cells removed with their dead cones"
 
 # LEGALIZATION
 remove_fillers
@@ -426,7 +429,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
-set moved_report [open $reports/eco1_added.txt w]
+set moved_report [open $reports/${::eco}_added.txt w]
 foreach inst $added {
     lassign [$inst getLocation] x y
     puts $moved_report [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]
@@ -440,12 +443,12 @@ foreach name [lsort -unique $touched] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file $reports/eco1_congestion.rpt
-detailed_route -output_drc $reports/eco1_route_drc.rpt -verbose 1
-set report [open $reports/eco1_route_drc.rpt]
+global_route -end_incremental -congestion_report_file $reports/${::eco}_congestion.rpt
+detailed_route -output_drc $reports/${::eco}_route_drc.rpt -verbose 1
+set report [open $reports/${::eco}_route_drc.rpt]
 set markers [regexp -all {violation type} [read $report]]
 close $report
-puts "eco1: $markers markers after detailed routing"
-puts "eco1: [llength [lsort -unique $touched]] nets rerouted, [llength $added] cells added, [llength $removed] removed"
+puts "${::eco}: $markers markers after detailed routing"
+puts "${::eco}: [llength [lsort -unique $touched]] nets rerouted, [llength $added] cells added, [llength $removed] removed"
 
 save_stage 6_edit

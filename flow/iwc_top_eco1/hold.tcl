@@ -1,5 +1,8 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. iwc_top setup.tcl]
+# ECO_NAME (eco1, eco2, ...) starts the names of the cells, nets and reports
+# that this stage adds, and its messages.
+set ::eco $::env(ECO_NAME)
 set reports $::env(REPORTS_DIR)
 set final $::env(FINAL_DIR)
 file mkdir $final
@@ -19,7 +22,7 @@ foreach corner {ss ff} {
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    error "eco1: cannot read the annotation report"
+    error "${::eco}: cannot read the annotation report"
 }
 set loaded {}
 foreach line [split [string range $annotation 0 [string first "partially unannotated" $annotation]] "\n"] {
@@ -35,13 +38,13 @@ foreach line [split [string range $annotation 0 [string first "partially unannot
         lappend loaded $name
     }
 }
-puts "eco1: $unannotated unannotated drivers, [llength $loaded] of them with loads, $partial partially annotated"
+puts "${::eco}: $unannotated unannotated drivers, [llength $loaded] of them with loads, $partial partially annotated"
 if {[llength $loaded] > 0 || $partial > 0} {
-    error "eco1: the parasitics in $::env(ECO_PARASITICS) leave [llength $loaded] drivers with loads unannotated ([lrange $loaded 0 4]) and $partial in part; they are not of this layout"
+    error "${::eco}: the parasitics in $::env(ECO_PARASITICS) leave [llength $loaded] drivers with loads unannotated ([lrange $loaded 0 4]) and $partial in part; they are not of this layout"
 }
 
 proc report_eco {stage} {
-    puts "eco1: $stage"
+    puts "${::eco}: $stage"
     report_worst_slack -max -digits 1
     report_tns -digits 1
     report_worst_slack -min -digits 1
@@ -95,7 +98,7 @@ foreach mode {func shift} {
         if {[regexp {^Endpoint: (\S+)} $line -> endpoint]} continue
         if {[regexp {^\s+(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> value]} {
             if {$endpoint eq ""} {
-                error "eco1: a slack without its endpoint in $report_file"
+                error "${::eco}: a slack without its endpoint in $report_file"
             }
             set slack_ps [expr {$value * 1000.0}]
             lappend last $slack_ps
@@ -110,7 +113,7 @@ foreach mode {func shift} {
         }
     }
     if {$listed == 0} {
-        error "eco1: no hold path read from $report_file"
+        error "${::eco}: no hold path read from $report_file"
     }
     # Each path group is listed from its worst end up, so the last end of a
     # group is where the next slack drops or the list ends.
@@ -122,9 +125,9 @@ foreach mode {func shift} {
     }
     set least_unlisted [tcl::mathfunc::min {*}$group_ends]
     if {$least_unlisted < $signoff_target} {
-        error "eco1: sign-off's $mode hold report ends at [format %.1f $least_unlisted] ps, below the target, so ends it does not list may miss it"
+        error "${::eco}: sign-off's $mode hold report ends at [format %.1f $least_unlisted] ps, below the target, so ends it does not list may miss it"
     }
-    puts [format "eco1: %s hold at FF read from sign-off, %d ends listed, worst %.1f ps" $mode $listed \
+    puts [format "${::eco}: %s hold at FF read from sign-off, %d ends listed, worst %.1f ps" $mode $listed \
         [tcl::mathfunc::min {*}$last]]
 }
 set ends {}
@@ -134,14 +137,14 @@ dict for {register need} $shortfall {
         set name [get_full_name $pin]
         lappend ends $name
         dict set rise_needed $name $need
-        puts [format "eco1: %s needs %.1f ps more hold at FF" $name $need]
+        puts [format "${::eco}: %s needs %.1f ps more hold at FF" $name $need]
     }
 }
 set ends [lsort -unique $ends]
-puts "eco1: [llength $ends] ECO ends under [format %.1f $signoff_target] ps of hold in sign-off's reckoning"
+puts "${::eco}: [llength $ends] ECO ends under [format %.1f $signoff_target] ps of hold in sign-off's reckoning"
 if {[llength $ends]} {
     report_checks -corner ff -path_delay min -to [get_pins $ends] -group_path_count 20 -format full_clock_expanded \
-        -digits 1 > $reports/eco1_hold_before.rpt
+        -digits 1 > $reports/${::eco}_hold_before.rpt
 }
 
 # INCREMENTAL ROUTING
@@ -168,7 +171,7 @@ foreach end $ends {
         set pin [get_pins $end]
         lappend touched [get_full_name [get_nets -of_objects $pin]]
         set buffer [insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin \
-            -buffer_name eco1_hold_$index -net_name eco1_hold_net_$index]
+            -buffer_name ${::eco}_hold_$index -net_name ${::eco}_hold_net_$index]
         if {[catch {get_full_name $buffer} name]} {
             set name [$buffer getName]
         }
@@ -178,10 +181,10 @@ foreach end $ends {
         incr chain
         set before $slack
         set slack [hold_slack $end]
-        puts [format "eco1: %s %+.1f -> %+.1f ps" $end $before $slack]
+        puts [format "${::eco}: %s %+.1f -> %+.1f ps" $end $before $slack]
     }
 }
-puts "eco1: [llength $added] hold buffers added"
+puts "${::eco}: [llength $added] hold buffers added"
 
 # ECO DRIVES
 # A stall flop sends its sample to its counter in the register block, about
@@ -196,13 +199,13 @@ foreach register $eco_registers {
     lassign $register name master clock kind connections
     set inst [$block findInst [string map {"[" "\\[" "]" "\\]"} $name]]
     if {$inst eq "NULL"} {
-        error "eco1: the new flop $name is missing"
+        error "${::eco}: the new flop $name is missing"
     }
     set scan_enable [[$inst findITerm SE] getNet]
     dict lappend scan_en_loads [$scan_enable getName] $name
     if {$kind ne "port"} continue
     if {![regexp {^SDFHx[0-9]+(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> library]} {
-        error "eco1: the new flop $name is a [[$inst getMaster] getName]"
+        error "${::eco}: the new flop $name is a [[$inst getMaster] getName]"
     }
     $inst swapMaster [[ord::get_db] findMaster SDFHx4$library]
     lappend eco_drive_resized [$inst getName]
@@ -211,7 +214,7 @@ foreach register $eco_registers {
             lappend touched [[$iterm getNet] getName]
         }
     }
-    puts "eco1: $name sized to SDFHx4$library"
+    puts "${::eco}: $name sized to SDFHx4$library"
 }
 set scan_en_buffers 0
 dict for {net_name names} $scan_en_loads {
@@ -220,13 +223,13 @@ dict for {net_name names} $scan_en_loads {
         set pins [lmap name $group {get_pins $name/SE}]
         lappend touched $net_name
         insert_buffer -buffer_cell $::env(ECO_SCAN_EN_BUFFER) -load_pins $pins \
-            -buffer_name eco1_scan_en_$scan_en_buffers -net_name eco1_scan_en_net_$scan_en_buffers
-        lappend added eco1_scan_en_$scan_en_buffers
-        lappend touched eco1_scan_en_net_$scan_en_buffers
+            -buffer_name ${::eco}_scan_en_$scan_en_buffers -net_name ${::eco}_scan_en_net_$scan_en_buffers
+        lappend added ${::eco}_scan_en_$scan_en_buffers
+        lappend touched ${::eco}_scan_en_net_$scan_en_buffers
         incr scan_en_buffers
     }
 }
-puts "eco1: [llength $eco_drive_resized] port registers sized up, $scan_en_buffers scan enable buffers added"
+puts "${::eco}: [llength $eco_drive_resized] port registers sized up, $scan_en_buffers scan enable buffers added"
 
 # PORT BUFFERS
 # Sign-off wants a buffer or an inverter between every input port and any
@@ -248,14 +251,14 @@ foreach port [get_ports -filter "direction == input"] {
     if {[llength $logic] == 0} continue
     lappend touched [get_full_name $net]
     set buffer [insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -load_pins $logic \
-        -buffer_name eco1_port_$port_buffers -net_name eco1_port_net_$port_buffers]
-    lappend added eco1_port_$port_buffers
-    lappend touched eco1_port_net_$port_buffers
+        -buffer_name ${::eco}_port_$port_buffers -net_name ${::eco}_port_net_$port_buffers]
+    lappend added ${::eco}_port_$port_buffers
+    lappend touched ${::eco}_port_net_$port_buffers
     set masters [lsort -unique [lmap pin $logic {get_property [get_cells -of_objects $pin] ref_name}]]
-    puts "eco1: [get_full_name $port] buffered ahead of [llength $logic] gates ($masters)"
+    puts "${::eco}: [get_full_name $port] buffered ahead of [llength $logic] gates ($masters)"
     incr port_buffers
 }
-puts "eco1: $port_buffers port buffers added"
+puts "${::eco}: $port_buffers port buffers added"
 
 # SLEW
 # scan_en is held by case analysis in both modes, and sign-off still judges
@@ -278,14 +281,14 @@ foreach line [split $text "\n"] {
     set net [get_nets -of_objects $pin]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
-        error "eco1: slew on $name, whose net has no single driver"
+        error "${::eco}: slew on $name, whose net has no single driver"
     }
     set cell [get_cells -of_objects $driver]
     set inst [get_full_name $cell]
     if {[lsearch -exact $resized $inst] >= 0} continue
     set master [get_property $cell ref_name]
     if {![regexp {^(BUF|INV)x\d+f?_ASAP7_75t_(R|L|SL)$} $master -> kind vt]} {
-        error "eco1: slew on $name, driven by $inst ($master), which is not sized here"
+        error "${::eco}: slew on $name, driven by $inst ($master), which is not sized here"
     }
     set choice ""
     foreach lib_cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$vt] {
@@ -296,7 +299,7 @@ foreach line [split $text "\n"] {
         }
     }
     if {$choice eq ""} {
-        error "eco1: slew on $name, and $master has no size twice as strong"
+        error "${::eco}: slew on $name, and $master has no size twice as strong"
     }
     foreach other [get_pins -of_objects $cell] {
         set other_net [get_nets -quiet -of_objects $other]
@@ -306,10 +309,10 @@ foreach line [split $text "\n"] {
     }
     replace_cell $cell [lindex [get_lib_cells */$choice] 0]
     lappend resized $inst
-    puts "eco1: $inst $master -> $choice for $name"
+    puts "${::eco}: $inst $master -> $choice for $name"
 }
 set_case_analysis 0 [get_ports scan_en]
-puts "eco1: [llength $resized] drivers sized up for slew"
+puts "${::eco}: [llength $resized] drivers sized up for slew"
 
 # PLACEMENT
 # Only the new buffers and the resized drivers may move, so that no other
@@ -335,8 +338,8 @@ foreach name [lsort -unique $touched] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file $reports/eco1_congestion.rpt
-detailed_route -output_drc $reports/eco1_route_drc.rpt -verbose 1
+global_route -end_incremental -congestion_report_file $reports/${::eco}_congestion.rpt
+detailed_route -output_drc $reports/${::eco}_route_drc.rpt -verbose 1
 
 # FILL
 filler_placement $::env(FILL_CELLS)
@@ -345,14 +348,14 @@ check_placement
 
 # CHECKS
 set faults [check_wiring]
-puts "eco1: $faults wiring faults"
-detailed_route -check_only -output_drc $reports/eco1_drc.rpt
-set report [open $reports/eco1_drc.rpt]
+puts "${::eco}: $faults wiring faults"
+detailed_route -check_only -output_drc $reports/${::eco}_drc.rpt
+set report [open $reports/${::eco}_drc.rpt]
 set markers [regexp -all {violation type} [read $report]]
 close $report
-puts "eco1: $markers router markers"
+puts "${::eco}: $markers router markers"
 if {$faults > 0 || $markers > 0} {
-    error "eco1: $faults wiring faults and $markers router markers"
+    error "${::eco}: $faults wiring faults and $markers router markers"
 }
 
 # OUTPUTS
@@ -381,14 +384,14 @@ foreach corner {ss ff} {
 proc report_mode {mode ends} {
     set reports $::env(REPORTS_DIR)
     report_checks -corner ss -path_delay max -group_path_count 20 -format full_clock_expanded \
-        -fields {slew cap input_pins fanout} -digits 1 > $reports/eco1_${mode}_setup.rpt
+        -fields {slew cap input_pins fanout} -digits 1 > $reports/${::eco}_${mode}_setup.rpt
     report_checks -corner ff -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 \
-        > $reports/eco1_${mode}_hold.rpt
+        > $reports/${::eco}_${mode}_hold.rpt
     if {[llength $ends]} {
         report_checks -corner ff -path_delay min -to [get_pins $ends] -group_path_count 20 \
-            -format full_clock_expanded -digits 1 > $reports/eco1_${mode}_hold_ends.rpt
+            -format full_clock_expanded -digits 1 > $reports/${::eco}_${mode}_hold_ends.rpt
     }
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco1_${mode}_electrical.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${::eco}_${mode}_electrical.rpt
     report_eco "mode $mode"
 }
 
@@ -403,5 +406,5 @@ report_mode shift $ends
 # The scan_en tree with scan_en free, on the flow's own extraction, which
 # can read lower than sign-off's.
 unset_case_analysis [get_ports scan_en]
-report_check_types -max_slew -corner ss -max_count 20 -digits 1 > $reports/eco1_scan_en_slew.rpt
+report_check_types -max_slew -corner ss -max_count 20 -digits 1 > $reports/${::eco}_scan_en_slew.rpt
 set_case_analysis 1 [get_ports scan_en]

@@ -4,12 +4,13 @@ foreach lef [concat $::env(SC_LEF) $::env(BLOCK_LEF)] {
 }
 read_def $::env(DEF_FILE)
 
-# SOUTH REGION
+# REGION
 # The cells that the ECO added are highlighted: the copied gates and hold
-# buffers in one colour, the new flops in another.
-select -type Inst -name "eco1_*" -highlight 0
-select -type Inst -name "u_reg_core.u_stalls_*" -highlight 1
-select -type Inst -name "u_queue_*.stall*" -highlight 1
+# buffers (ECO_NAME_*) in one colour, the flops of IMAGE_FLOPS in another.
+select -type Inst -name "$::env(ECO_NAME)_*" -highlight 0
+foreach pattern $::env(IMAGE_FLOPS) {
+    select -type Inst -name $pattern -highlight 1
+}
 # Wires are left out, so that the cells show.
 set options {}
 foreach layer [[ord::get_db_tech] getLayers] {
