@@ -142,8 +142,8 @@ counter for its signature:
 A counter update is seen by every lookup and update of that counter that the
 slice makes after it. Between a feedback transfer and a write to the same slice
 with the same signature the order is free: the write may see the counter with
-or without that update. A testbench that needs an exact prediction trains the
-counters and then waits 64 cycles before the writes.
+or without that update. A write accepted 64 cycles or more after a feedback
+transfer for its slice sees that update, whatever the traffic.
 
 Drains
 ~~~~~~
@@ -166,8 +166,9 @@ leave open is free, and the testbench must accept every such order.
   the newest write to that line that the slice has applied before the drain.
 * Each slice takes writes to its own lines in one order. When every write to
   a slice comes in on one channel, that order is the channel's handshake
-  order. When both channels carry writes to one slice, writes to different
-  lines may be taken in either order.
+  order. When both channels carry writes to one slice, each channel's writes
+  keep their handshake order, and only how the two channels interleave is
+  free.
 * For one slice and one outbound port, drains are offered in the order in
   which the slice chose them.
 * Between slices, and between the two outbound ports, the order is free.
@@ -183,13 +184,16 @@ Sustained rates
 
 With every outbound port ready and no line rewritten while in flight:
 
-* both inbound channels together take two lines per cycle when the drains split
-  evenly between the ports, and one line per cycle when every drain goes to one
-  port;
+* both inbound channels together take two lines per cycle when both carry
+  sequential streams in step whose aligned blocks of eight lines alternate
+  between the ports, as in the workload run, while a split that is even only
+  on average gives less, about 1,900 lines per 1,000 cycles for a random
+  half-and-half prediction; and one line per cycle when every drain goes to
+  one port;
 * one slice takes half a line per cycle;
-* memory drains go on while the LLC port is stalled. A slice stops taking
-  writes once its drain buffer or its table of lines in flight holds only
-  lines for the stalled port, and a channel whose oldest line is for a stopped
+* drains to either port go on while the other port is stalled. A slice stops
+  taking writes once its drain buffer or its table of lines in flight holds
+  only lines for the stalled port, and a channel whose oldest line is for a stopped
   slice then waits, with every line behind it.
 
 The workload figure ``lines_per_kcycle`` is the number of lines accepted at both
@@ -227,7 +231,7 @@ core alone      Every cache line, queue, credit, drain in flight, counter and
                 counters, and the readys rise at most 150 cycles later. The
                 register port goes on serving; accesses that need the core
                 end with ``reg_err`` until ``PORT_STATUS.core_ready`` reads 1,
-                which can be some ``clk_reg`` cycles after the readys rise.
+                which is at most 3 ``clk_reg`` cycles after the readys rise.
 register alone  The register handshake returns to idle: ``reg_ack`` and
                 ``reg_err`` fall within three ``clk_reg`` edges and stay 0
                 until the reset ends. The core and its registers keep their
@@ -238,12 +242,14 @@ register alone  The register handshake returns to idle: ``reg_ack`` and
 
 A request may be raised in the first ``clk_reg`` cycle after ``rst_reg_n``
 rises, and an inbound line may be offered in the first cycle in which a ready is
-1; both are served normally.
+1; both are served normally. A request that is still high when ``rst_reg_n``
+rises is served as a new access.
 
 Register port
 -------------
 
-An access is a four-phase handshake on ``clk_reg``:
+An access is a four-phase handshake on ``clk_reg``, which may stop while
+``reg_req`` and ``reg_ack`` are 0:
 
 1. The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
    ``reg_req``, and holds all four until ``reg_ack`` rises.
@@ -256,10 +262,12 @@ An access is a four-phase handshake on ``clk_reg``:
 Registers marked *port* are served in the ``clk_reg`` domain and never refuse.
 Registers marked *core* live in the core domain; while the core is in reset or
 its init sweep runs (``PORT_STATUS.core_ready`` 0), an access to them ends
-with ``reg_err`` 1, has no effect, and reads 0. A core reset during an access
-to a core register ends it with ``reg_err`` 1, unless the core had already
-acknowledged it, and in both cases the reset removes any effect that the
-access had. An address that holds no register (every address whose bits 1:0
+with ``reg_err`` 1, has no effect, and reads 0. A core reset that takes effect
+before the core serves an access to a core register ends it with ``reg_err``
+1. One that comes later may end it with ``reg_err`` 1, or as the core served
+it (with the read data, or with ``reg_err`` 1 for a refused access; releases
+1.0 to 1.2 may instead end it with ``reg_err`` 0 and read 0). Either way the
+reset removes any effect of the access. An address that holds no register (every address whose bits 1:0
 are not 0 among them), and a write to a read-only register, end with
 ``reg_err`` 1 and have no effect; reads of them return 0. Bits that the table
 does not name read 0.

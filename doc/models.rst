@@ -195,20 +195,17 @@ cycles, so the rule holds with margin. It must be kept if the sweep is ever
 shortened. With ``core_busy`` in place the model also passes without the
 seen-low rule. We keep that rule as a second guard, since it costs one flop.
 
-Core reset after an access is carried out. The interface specification's
-"Register port" section says that a core reset during an access to a core
-register ends it with ``reg_err``. The model shows that this cannot hold when
-the reset comes after the core has carried out the access and its acknowledge
-is already in the synchronizer. The port then ends the access without
-``reg_err``, and the reset removes the effect. No design closes this window,
-because the port cannot see a core reset until two ``clk_reg`` edges later. We
-propose this wording for the specification: "A core reset that takes effect
-before the core carries out an access to a core register ends it with
-``reg_err`` 1. One that comes later may end it with ``reg_err`` 0 or 1, and its
-effect is lost with the rest of the core's state." Bench test: a write to
-``CONTROL`` with a core reset a few ``clk_core`` cycles after it, swept over the
-acknowledge. Either ``reg_err`` value is accepted, and ``CONTROL`` reads its
-reset value after the sweep.
+Core reset after an access is carried out. A core reset during an access to
+a core register cannot always end it with ``reg_err``. When the reset comes
+after the core has carried out the access and its acknowledge is already in
+the synchronizer, the port ends the access as the core served it, or with
+``reg_err`` when the reset clears the acknowledge before the synchronizer
+passes it, and either way the reset removes the effect. No design closes this
+window, because the port cannot see a core reset until two ``clk_reg`` edges
+later. The interface specification's "Register port" section allows both
+endings. Bench test: a write to ``CONTROL`` with a core reset a few
+``clk_core`` cycles after it, swept over the acknowledge. Either ``reg_err``
+value is accepted, and ``CONTROL`` reads its reset value after the sweep.
 
 Dispatch rule. The staging entry that dispatch needs is a victim entry. At most one
 line is between dispatch and decision, so a free victim entry and a free drain

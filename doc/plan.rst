@@ -355,8 +355,10 @@ Throughput
 The spine carries two 512-bit inbound lanes and two 512-bit outbound lanes, one
 per port. Each lane moves one line per cycle, so the lanes alone give exactly
 the two lines per cycle of the target (108.8 GB/s). The outbound side reaches
-two only when drains split evenly between the ports, and one when all go to one
-port. A lane slot is never tied to the beat port of a slice, because the station
+two when both channels carry sequential streams in step whose aligned blocks of
+eight lines alternate between the ports (the workload run's pattern), about
+1,900 lines per 1,000 cycles when the split is even only on average (a random
+half-and-half prediction), and one when all go to one port. A lane slot is never tied to the beat port of a slice, because the station
 buffer takes a line from either lane in any cycle.
 
 Each slice takes half a line per cycle. Its beat path moves one 256-bit beat a
