@@ -527,20 +527,23 @@ SDC clock        Port         Mode  Period (ns) Note
 ``clk_scan_reg`` ``clk_reg``  shift 10.0        asynchronous to ``clk_scan``
 ================ ============ ===== =========== ================================
 
-================================= ============= ====================================
+================================= ============= ==========================================
 Crossing                          Direction     Scheme
-================================= ============= ====================================
+================================= ============= ==========================================
 register request                  reg to core   two-flop synchronizer
 core acknowledge                  core to reg   two-flop synchronizer
 ``core_busy``                     core to reg   two-flop synchronizer
 write, address and write data     reg to core   held while the request is high
-read data and error               core to reg   held while the acknowledge is high
+read data and error               core to reg   held from the serve until the next serve
 ``rst_core_n``, ``rst_reg_n``     pin to domain reset synchronizer in its own domain
-================================= ============= ====================================
+================================= ============= ==========================================
 
 The held paths are bounded by a maximum delay of one core period, which is well
 inside the two synchronizer cycles of the signal that qualifies them. The
-clocks are otherwise asynchronous groups.
+clocks are otherwise asynchronous groups. Releases 1.0 to 1.2 clear the read
+data and error with the acknowledge in a core reset, so there they are held
+only while the acknowledge is high (section "ECO 2: register error and data
+held through a core reset (release 1.3)").
 
 Floorplan
 ---------

@@ -23,6 +23,29 @@ and signed off under ``signoff/iwc_top_eco1.toml``. ``make eco1-final`` builds
 the ECO on the 1.0 top's final database, as the specification describes in
 section "ECO 1: drain stall counters (release 1.1)".
 
+ECO 2: register error and data held through a core reset
+--------------------------------------------------------
+
+Release 1.3 is release 1.1 with the patches in ``eco2/`` applied after the
+ones above, to a copy under ``build/eco2/src`` (``make eco2-sources``).
+
+=================== ===========================================================
+Patch               Change
+=================== ===========================================================
+``eco2/rtl.patch``  the register core's ``core_err`` and ``core_rdata`` leave
+                    the core reset and load only when a request is served
+``eco2/tb.patch``   the ``resets`` run sweeps a three-edge core reset over the
+                    acknowledge of a ``CONTROL`` read and of a ``LINES_IN``
+                    write; ``make eco2-bench-unmended`` runs it on the 1.1 RTL,
+                    where it must fail
+=================== ===========================================================
+
+The copy is synthesized with the 1.0 settings (``make eco2-synth``), signed
+off under ``signoff/iwc_top_eco2.toml``, and ``make eco2-final`` builds the
+ECO on the 1.1 top's final database, as the specification describes in
+section "ECO 2: register error and data held through a core reset (release
+1.3)".
+
 1 GHz grade
 -----------
 
