@@ -11,6 +11,7 @@ include tests/checks.mk
 include tests/flat.mk
 include flow/handoff.mk
 include flow/iwc_top_eco1.mk
+include flow/iwc_top_eco2.mk
 include flow/iwc_1ghz.mk
 include flow/iwc_1ghz_worklist.mk
 
@@ -27,9 +28,10 @@ help:
 	@echo "make function  testbench, design rules, coverage and mutants at both levels"
 	@echo "make early     constraints and taps of both levels before routing"
 	@echo "make model     the protocol models (outside CI)"
-	@echo "make signoff   every level rebuilt to GDS and signed off, release 1.0 and then its ECO (outside CI)"
+	@echo "make signoff   every level rebuilt to GDS and signed off, release 1.0 and then its two ECOs (outside CI)"
 	@echo "make handoff   both levels' views, layouts, budget, pin orders and flat timing in build/handoff, from make signoff's files"
 	@echo "make handoff-eco1  the same for release 1.1 in build/handoff-eco1, from the ECO'd top's final files"
+	@echo "make eco2-final    release 1.3's top: ECO 2 on the 1.1 top's final database"
 	@echo "make signoff-1ghz  both levels of the 1 GHz grade rebuilt to GDS and signed off, with the grade's checks"
 
 # FUNCTION
@@ -71,13 +73,16 @@ signoff:
 	$(MAKE) eco1-final
 	$(MAKE) $(SIGNOFF_OUT)/iwc_top_eco1.done
 	$(MAKE) eco1-checks
+	$(MAKE) eco2-final
+	$(MAKE) $(SIGNOFF_OUT)/iwc_top_eco2.done
+	$(MAKE) eco2-checks
 
 # A whole sign-off run is repeated only when its inputs or flags change: the
 # committed sources, constraints and configurations, and the level's own
 # layout, netlist and views. A run that fails leaves no done mark, so it is
 # repeated. $(1) configuration, $(2) the level's built inputs
 SIGNOFF_SOURCES = $(shell git ls-files rtl tb eco constraints signoff designs models flow/iwc_top/power_sources.toml \
-    flow/iwc_top_eco1/frozen.toml)
+    flow/iwc_top_eco1/frozen.toml flow/iwc_top_eco2/frozen.toml)
 define signoff_run
 $(SIGNOFF_OUT)/$(1).inputs: $(SIGNOFF_SOURCES) $(2) FORCE
 	@mkdir -p $$(@D) && { md5sum $$(filter-out FORCE,$$^); echo "flags $(SIGNOFF_FLAGS)"; } > $$@.new && \
@@ -92,6 +97,8 @@ $(eval $(call signoff_run,iwc_slice,$(call signoff_layout,$(IWC_SLICE)/final,iwc
 $(eval $(call signoff_run,iwc_top,$(call signoff_layout,$(IWC_TOP)/final,iwc_top) $(IWC_TOP_SYNTH)/iwc_top.v \
     $(IWC_SLICE)/final/iwc_slice.gds $(IWC_SLICE)/final/iwc_slice.lef $(foreach corner,SS TT FF,$(IWC_SLICE)/final/iwc_slice_$(corner).lib)))
 $(eval $(call signoff_run,iwc_top_eco1,$(call signoff_layout,$(IWC_TOP_ECO1_FINAL),iwc_top) $(ECO1_SYNTH)/iwc_top.v \
+    $(IWC_SLICE)/final/iwc_slice.gds $(IWC_SLICE)/final/iwc_slice.lef $(foreach corner,SS TT FF,$(IWC_SLICE)/final/iwc_slice_$(corner).lib)))
+$(eval $(call signoff_run,iwc_top_eco2,$(call signoff_layout,$(IWC_TOP_ECO2_FINAL),iwc_top) $(ECO2_SYNTH)/iwc_top.v \
     $(IWC_SLICE)/final/iwc_slice.gds $(IWC_SLICE)/final/iwc_slice.lef $(foreach corner,SS TT FF,$(IWC_SLICE)/final/iwc_slice_$(corner).lib)))
 
 # 1 GHZ GRADE
@@ -113,4 +120,4 @@ $(eval $(call signoff_run,iwc_top_1ghz,$(call signoff_layout,$(IWC_TOP_1GHZ)/fin
     $(foreach corner,SS TT FF,$(IWC_SLICE_1GHZ)/final/iwc_slice_$(corner).lib)))
 
 # CONTINUOUS INTEGRATION
-ci: function eco1-bench grade-ci iwc_slice-place iwc_slice-check iwc_slice-check-bad iwc_slice-equiv iwc_slice-equiv-bad early latency latency-bad xcheck xcheck-bad scan-sim-slice scan-sim-slice-bad
+ci: function eco1-bench eco2-bench eco2-bench-unmended grade-ci iwc_slice-place iwc_slice-check iwc_slice-check-bad iwc_slice-equiv iwc_slice-equiv-bad early latency latency-bad xcheck xcheck-bad scan-sim-slice scan-sim-slice-bad

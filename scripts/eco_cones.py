@@ -322,7 +322,7 @@ def write_patched(old_path, out_path, old, gates, registers, ends, reference, po
         sys.exit(f"eco_cones: moved {done} of {len(ends)} ends in the patched netlist")
 
 
-REGISTER_KIND = re.compile(r"^(.*)\$_[A-Z0-9]+_$")
+REGISTER_KIND = re.compile(r"^(.*)\$_[A-Z][A-Z0-9_]*_$")
 
 
 def same_registers(old, new):
