@@ -899,6 +899,58 @@ final layout they see it at SS +3.2 ps (``u_queue_llc.stall``) and +4.8 ps
 flops hang on the nearest leaves of the register block, whose flops see the
 clock 4.8 to 21.4 ps before that mean, as their neighbours do.
 
+ECO 2: register error and data held through a core reset (release 1.3)
+-----------------------------------------------------------------------
+
+In releases 1.0 to 1.2 the register core clears ``core_err`` and
+``core_rdata`` in the same core reset edge as ``core_ack``. When a core reset
+takes effect after the core has served an access but before its acknowledge
+has passed the two-flop synchronizer into ``clk_reg``, the synchronizer still
+delivers the acknowledge and the port takes the cleared error and data: a read
+ends with ``reg_err`` 0 and data 0, and a write to a read-only register ends
+with ``reg_err`` 0. Release 1.3 mends this with a functional ECO on the 1.1
+top's final database. The slice is not touched.
+
+Structure
+~~~~~~~~~
+
+* ``core_err`` and ``core_rdata`` have no reset and load only when the core
+  serves a request, so they hold from one serve to the next. The port takes
+  them on the synchronized acknowledge of that serve, and the next serve waits
+  for the next request, which the port raises only after it has taken them.
+  The register side's request fields are kept out of the register reset for
+  the same reason.
+* Nothing else changes: the 33 registers keep their places, clock leaves and
+  scan positions, and only their data inputs take new cones. The crossing's
+  scheme and signals are as in 1.1.
+
+Method
+~~~~~~
+
+The patches in ``eco/eco2/`` apply to release 1.1's patched copy, and the
+copy is synthesized with the 1.0 settings. The stages of ECO 1 then run on
+the 1.1 top's final database under the name ``eco2`` (``make eco2-final``),
+with two differences:
+
+1. Cones. The old netlist is ECO 1's patched netlist (the 1.0 synthesis with
+   ECO 1's cones, proved equal to the 1.1 synthesis), which matches the 1.1
+   database. Losing the reset renames each register in synthesis
+   (``$_SDFFE_PP0P_`` to ``$_DFFE_PP_``), so a new register whose name
+   differs from exactly one vanished old register's in that suffix alone is
+   taken as that register, and only its data input is an end. The proof
+   passed in the first round.
+2. No flop is added, so the clock and scan steps have nothing to do.
+
+ECO targets
+~~~~~~~~~~~
+
+The new synthesis has 202 gates in the 33 changed cones, so at least 202
+cells are added; we allow 10% for the hold stage's buffers, so at most 222.
+In ECO 1's patched netlist 164 gates lose every load when the ends move, and
+we allow 25% for the repair and hold buffers in the layout's old cones, so
+164 to 205 cells are removed. No start cell may move. The configuration
+bounds the three figures as goals.
+
 1 GHz grade (release 1.2)
 -------------------------
 
