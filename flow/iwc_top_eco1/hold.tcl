@@ -271,6 +271,18 @@ proc drive {name} {
     }
     return $strength
 }
+
+# A gate that the ECO copied in has its synthesized size, and no repair has
+# seen its loads, so it too is sized up within its family (x1, x1p5, xp5...).
+proc gate_drive {name} {
+    if {![regexp {^[A-Z0-9]+x(p)?(\d+)(?:p(\d+))?_ASAP7_75t_(?:R|L|SL)$} $name -> below units tenths]} {
+        return 0
+    }
+    if {$below ne ""} {
+        return [expr {double("0.$units")}]
+    }
+    return [expr {$units + ($tenths eq "" ? 0.0 : double("0.$tenths"))}]
+}
 unset_case_analysis [get_ports scan_en]
 with_output_to_variable text { report_check_types -max_slew -violators -corner ss }
 set resized {}
@@ -287,16 +299,26 @@ foreach line [split $text "\n"] {
     set inst [get_full_name $cell]
     if {[lsearch -exact $resized $inst] >= 0} continue
     set master [get_property $cell ref_name]
-    if {![regexp {^(BUF|INV)x\d+f?_ASAP7_75t_(R|L|SL)$} $master -> kind vt]} {
-        error "${::eco}: slew on $name, driven by $inst ($master), which is not sized here"
-    }
     set choice ""
-    foreach lib_cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$vt] {
-        set candidate [get_property $lib_cell name]
-        if {[drive $candidate] >= 2 * [drive $master]
-            && ($choice eq "" || [drive $candidate] < [drive $choice])} {
-            set choice $candidate
+    if {[regexp {^(BUF|INV)x\d+f?_ASAP7_75t_(R|L|SL)$} $master -> kind vt]} {
+        foreach lib_cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$vt] {
+            set candidate [get_property $lib_cell name]
+            if {[drive $candidate] >= 2 * [drive $master]
+                && ($choice eq "" || [drive $candidate] < [drive $choice])} {
+                set choice $candidate
+            }
         }
+    } elseif {[string match "${::eco}_gate_*" $inst]
+              && [regexp {^([A-Z0-9]+)x[p0-9]+_ASAP7_75t_(R|L|SL)$} $master -> kind vt]} {
+        foreach lib_cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$vt] {
+            set candidate [get_property $lib_cell name]
+            if {[gate_drive $candidate] >= 2 * [gate_drive $master]
+                && ($choice eq "" || [gate_drive $candidate] < [gate_drive $choice])} {
+                set choice $candidate
+            }
+        }
+    } else {
+        error "${::eco}: slew on $name, driven by $inst ($master), which is not sized here"
     }
     if {$choice eq ""} {
         error "${::eco}: slew on $name, and $master has no size twice as strong"
