@@ -158,7 +158,7 @@ eco2-final: eco1-final eco2-cones
 # a core access, and must fail on release 1.1's RTL: there the patched bench
 # runs on the 1.1 RTL, and the run must fail with the sweep's messages.
 ECO2_UNMENDED := $(ECO2)/unmended
-ECO2_UNMENDED_OUT := $(SIGNOFF_OUT)/iwc_top_eco2-unmended
+ECO2_UNMENDED_OUT = $(SIGNOFF_OUT)/iwc_top_eco2-unmended
 ECO2_SWEEP_MISSES := "CONTROL read ended with reg_err 0 and data 00000000" \
     "write to read-only LINES_IN ended with reg_err 0"
 .PHONY: eco2-bench eco2-function eco2-bench-unmended
