@@ -203,9 +203,9 @@ eco2-checks: $(IWC_TOP_ECO2_FINAL)/iwc_top.def $(ECO2_DESIGN)
 	    scripts/check_top_floorplan.tcl
 
 # PICTURE
-# The register block's region of the final top, with ECO 2's cells highlighted.
+# The register block at the top's west edge, with ECO 2's cells highlighted.
 eco2-image: $(IWC_TOP_ECO2_FINAL)/iwc_top.def
 	mkdir -p doc/figures
-	DEF_FILE=$< BLOCK_LEF=$(IWC_SLICE_VIEWS)/iwc_slice.lef IMAGE=doc/figures/iwc_top_eco2_south.png IMAGE_WIDTH=1200 \
+	DEF_FILE=$< BLOCK_LEF=$(IWC_SLICE_VIEWS)/iwc_slice.lef IMAGE=doc/figures/iwc_top_eco2_registers.png IMAGE_WIDTH=1200 \
 	    ECO_NAME=eco2 IMAGE_FLOPS="u_reg_core.core_rdata* u_reg_core.core_err*" \
-	    IMAGE_AREA="0 0 353.646 96" QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/iwc_top_eco1/image.tcl
+	    IMAGE_AREA="0 24 72 72" QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/iwc_top_eco1/image.tcl
