@@ -940,6 +940,10 @@ with two differences:
    taken as that register, and only its data input is an end. The proof
    passed in the first round.
 2. No flop is added, so the clock and scan steps have nothing to do.
+3. Synthesis leaves fanout to the layout's repair, which never sees the
+   copied gates, so the hold stage sizes up a copied gate whose output slew
+   fails, as it does buffers: the two NAND2x1 decodes of the read index, each
+   on 32 loads of the read mux, became NAND2x2.
 
 ECO targets
 ~~~~~~~~~~~
