@@ -87,3 +87,20 @@ iwc_top_eco1,setup_slack_ns,0.120137
 iwc_top_eco1,synth_cells,90410
 iwc_top_eco1,timed_endpoints,142730
 iwc_top_eco1,wire_length_um,3.19958e+06
+iwc_top_eco2,bench_cycles,7762
+iwc_top_eco2,bench_lines_per_kcycle,2001
+iwc_top_eco2,bench_llc_only_lines_per_kcycle,1001
+iwc_top_eco2,bench_one_slice_lines_per_kcycle,501
+iwc_top_eco2,bench_random_lines_per_kcycle,1413
+iwc_top_eco2,cell_area_um2,22543.7
+iwc_top_eco2,core_area_um2,291631
+iwc_top_eco2,die_area_um2,294856
+iwc_top_eco2,excepted_endpoints,308
+iwc_top_eco2,exceptions,18
+iwc_top_eco2,hold_slack_ns,0.011192
+iwc_top_eco2,max_delays_ns,11.176
+iwc_top_eco2,period_ns,1.176
+iwc_top_eco2,power_mw,515.599
+iwc_top_eco2,setup_slack_ns,0.120137
+iwc_top_eco2,synth_cells,90429
+iwc_top_eco2,timed_endpoints,142730
