@@ -104,3 +104,4 @@ iwc_top_eco2,power_mw,515.599
 iwc_top_eco2,setup_slack_ns,0.120137
 iwc_top_eco2,synth_cells,90429
 iwc_top_eco2,timed_endpoints,142730
+iwc_top_eco2,wire_length_um,3.20032e+06
