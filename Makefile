@@ -58,7 +58,8 @@ model:
 # Every level from its sources to GDS, the sign-off command on each, then the
 # project's own checks on the final layouts. The slice goes first, since the
 # top reads its views and its run. Release 1.0 comes first, then the ECO of
-# release 1.1 on its final top, with its own sign-off and checks.
+# release 1.1 on its final top and the ECO of release 1.3 on the 1.1 top,
+# each with its own sign-off and checks.
 SIGNOFF_ROUTED := SCAN_SLICE_NETLIST=$(IWC_SLICE)/final/iwc_slice.v \
     SCAN_TOP_NETLIST=$(IWC_TOP)/final/iwc_top.v TARGETS_TOP_DEF=$(IWC_TOP)/final/iwc_top.def \
     TARGETS_TOP_BLOCK_LEF=$(IWC_SLICE)/final/iwc_slice.lef
