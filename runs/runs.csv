@@ -53,3 +53,8 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 042,2026-12-22,55b7598,iwc_slice,signoff,0.093,0.000,0.009,0,0,4262,23857,clean checkout's make signoff: SIGNOFF PASS 29 checks; figures of run 028
 042,2026-12-22,55b7598,iwc_top,signoff,0.120,0.000,0.0112,0,0,22488,138721,clean checkout's make signoff: SIGNOFF PASS 30 checks in 85 min; drop 1.20% VDD and 1.28% VSS; power 516.6 mW; every project check passes with run 028's figures (flat least setup +172.9 and hold +25.3 ps)
 042,2026-12-22,55b7598,iwc_top_eco1,signoff,0.120,0.000,0.0112,0,0,22541,139137,clean checkout's make signoff in one go (285 min with 69 waiting for the grade's run): SIGNOFF PASS 31 checks; 677 added 261 removed 0 moved; 1266 nets rerouted; power 515.6 mW; eco1-checks pass with run 034's figures
+043,2026-12-23,91612f6,iwc_top_eco2,eco,,,,,0,,139175,"ECO 2 on the 1.1 top's final database, rebuilt from an empty build folder (make eco2-final, 39 min with every level before it): 33 ends, 202 gates copied, 164 removed, 0 flops; proof in round 1; 581 nets rerouted with 0 router markers; two NAND2x1 decodes sized to NAND2x2 for slew; 0 hold buffers; frozen table equal to the committed one"
+043,2026-12-23,91612f6,iwc_slice,release,0.093,0.000,0.009,0,0,4262,23857,"signoff --release in the working copy: SIGNOFF PASS 29 checks with lock and record passing; figures of run 042"
+043,2026-12-23,91612f6,iwc_top_eco2,signoff,0.120,0.000,0.0112,,,22544,139175,"figure checks only (design bench size placement slack power exceptions constrained) with --record, 48 min: 17 figures recorded in 6c247a1; the routing check and its wire length left out"
+043,2026-12-23,6c247a1,iwc_top_eco2,release,0.120,0.000,0.0112,0,0,22544,139175,"signoff --release in the working copy, 80 min: SIGNOFF FAIL, 30 passed, record failed on wire_length_um (not recorded); frozen goals levels lock equiv mutants drc lvs routing ir pass; 202 added 164 removed 0 moved; 679 nets rerouted; drop 1.20% VDD 1.28% VSS; power 515.6 mW"
+043,2026-12-23,6c247a1,iwc_top_eco2,signoff,0.120,0.000,0.0112,0,0,22544,139175,"whole run with --record, 88 min on 8 threads: SIGNOFF PASS 30 checks; 18 figures recorded in 3544842 (wire length 3200318 um among them); every figure but the RTL simulation time equal to the release run of 6c247a1"
