@@ -15,6 +15,59 @@ east edge, the tag macros in a column in the logic, and every signal pin on
 M4 on the west edge, which faces the spine. The routed top of the closing run
 (run 028) is in `doc/figures/iwc_top_routed.png`.
 
+## Release 1.3: register error and data held through a core reset
+
+Releases 1.0, 1.1 and 1.2 carry a defect in the register port. When a core
+reset takes effect after the core has served an access to a core register,
+but before its acknowledge has passed the synchronizer into `clk_reg`, the
+reset clears the error and read data that the acknowledge qualifies: a read
+ends with `reg_err` 0 and data 0, and a write to a read-only core register
+ends with `reg_err` 0. Release 1.3 mends it in release 1.1's design, with the
+patch `eco/eco2/rtl.patch` of commit `dd34130`: the core's error and read data
+leave the core reset and load only when the core serves a request, so they
+hold from one serve to the next. The 1 GHz grade (release 1.2) is not mended.
+
+The mend is a second functional ECO on the 1.1 top's final database, made by
+the stages of release 1.1's ECO (`make eco2-final`; the specification's
+section "ECO 2: register error and data held through a core reset (release
+1.3)"). Only the data inputs of the 33 error and read data registers take new
+cones; no flop is added, and the slice is release 1.0's. It has its own
+sign-off configuration, `signoff/iwc_top_eco2.toml`, with the same locked top
+limits, a frozen table on the 1.1 top and its own goals on cells added,
+removed and moved. The bench's `resets` run now sweeps a core reset over the
+acknowledge of a `CONTROL` read and of a write to `LINES_IN`;
+`make eco2-bench-unmended` runs that bench on the 1.1 RTL, where it must
+fail, and does.
+
+![ECO 2 in the register block, run 043](doc/figures/iwc_top_eco2_registers.png)
+
+The register block at the top's west edge (run 043, 72 x 48 um, wires left
+out): the gates that ECO 2 copied in, in green, and the 33 error and read
+data registers, in yellow.
+
+### Targets and results (release 1.3)
+
+Figures come from run 043 on the layouts that commit `6c247a1` rebuilds:
+the ECO's whole sign-off run with `--record` at that commit, and the
+project's checks on the same layout (`make eco2-checks`, `make eco2-bench`,
+`make eco2-bench-unmended`).
+
+| Target | Measured | Source |
+|---|---|---|
+| ECO signed off, [frozen] passing | SIGNOFF PASS, 30 checks passed, record written; ports, pins, pin order, outline, placement and clock tree unchanged outside the 164 removed cells | run 043 |
+| ECO targets: cells added 202 to 222, removed 164 to 205, moved 0 | 202 added, 164 removed, 0 moved; 581 nets rerouted by the stage (sign-off's `nets_rerouted`: 679) | run 043 |
+| Equal to the patched synthesis and RTL | 1,154 outputs and 33,733 registers proved | run 043 |
+| Core clock 850 MHz, setup at SS / hold at FF | +120.1 ps / +11.2 ps, extracted | run 043 |
+| Flat timing, every slice boundary path in all eight contexts | all positive at SS and FF in both modes: least setup +172.9 ps, least hold +25.3 ps | `make eco2-checks` |
+| Scan shift through every chain | 9 chains pass, 91,997 flops | `make eco2-checks` |
+| Four-state reset check, decision latency at most 8 cycles | 0 unknown samples; 5 cycles at every slice | `make eco2-checks` |
+| SLVT at most 32% of cells | 17.1% (23,804 of 139,175) | `make eco2-checks` |
+| Static IR drop within 1.5% at the top | 1.20% VDD and 1.28% VSS (estimates) | run 043 |
+| Power at TT, `workload` | 515.6 mW (estimate) | run 043 |
+| Bench, coverage, mutants | 12 runs pass; lines 100%, branches 99.7%; mutants 96.7% and 100% | run 043 |
+| A core reset swept over the acknowledge of a `CONTROL` read and a `LINES_IN` write (33 starts each) | no read returns wrong data (17 end with `reg_err` 0 and `CONTROL`'s value), no write ends without `reg_err`; on the 1.1 RTL 17 reads return 0 and 17 writes end without `reg_err`, and the run fails | `make eco2-bench`, `make eco2-bench-unmended`, run 043 |
+| Size | 90,429 synthesized cells (`synth_cells`); 139,175 placed | run 043 |
+
 ## 1 GHz grade (release 1.2)
 
 The 1 GHz grade is release 1.1's function with `clk_core` at 1.000 ns, in the
@@ -230,6 +283,19 @@ With the grade in the tree, a clean checkout's `make signoff` at commit
 SIGNOFF PASS, every project check passed, and every figure equalled runs
 028 and 034.
 
+Release 1.3's ECO is signed off, and its release is open. On a new
+machine, with an empty build folder, `make eco2-final` rebuilt the ECO on the
+1.1 top, and its whole run under `signoff/iwc_top_eco2.toml` with `--record`
+at commit `6c247a1` gives SIGNOFF PASS (30 checks passed, record written),
+with the frozen check and its own goals passing (run 043). The project's
+checks pass on its layout (`make eco2-checks`), and the slice's release run
+passes. The ECO's release run at commit `6c247a1` passed every check but
+`record`: the recorded figures had come from a run that left the routing
+check out, so `wire_length_um` was missing from `runs/signoff.csv`. Commit
+`3544842` holds the whole run's record. The ECO's release run on that commit
+and the tag `v1.3` are still to do. The defect stays in releases 1.0, 1.1
+and 1.2.
+
 The power grid feed points are our assumption of a bump array (40 um, VDD and
 VSS alternating, every bump on two M9 straps of its net) until chip
 integration gives a bump map.
@@ -262,6 +328,18 @@ RTL freeze is declared at commit `fefa2d0`. Later RTL changes need a reason
 from a report, a review or a failing test.
 
 Known weaknesses, found by the runs or by reasoning:
+
+* Releases 1.0, 1.1 and 1.2 carry the register-port defect that release 1.3
+  mends: a core reset that takes effect after the core served an access to a
+  core register, but before its acknowledge crossed into `clk_reg`, ends a
+  read with data 0 and `reg_err` 0, and a refused write with `reg_err` 0.
+  The 1 GHz grade has no mended release.
+* Release 1.3: no hand-off package is packed for it. The frozen check holds
+  its ports, pins, pin order and outline to 1.1's, but its views are not
+  packed or checked as 1.1's are (`make handoff-eco1`).
+* Release 1.3: sign-off's frozen check counts 679 rerouted nets where the ECO
+  stage counts 581 (run 043). The lists have not been compared, as for
+  release 1.1's 1,266 and 1,169.
 
 * The LLC and memory readys reach the output queues and the drain scheduler
   through logic, kept as a stated exception to the registered fabric ports
@@ -316,11 +394,11 @@ Known weaknesses, found by the runs or by reasoning:
 | `tb/` | self-checking testbench and reference model |
 | `model/` | protocol models (Murphi) |
 | `constraints/` | SDC by level and mode, and the slice budget |
-| `flow/` | floorplan, power grid, scan, placement and routing scripts by level, and the ECO stage (`flow/iwc_top_eco1/`) |
+| `flow/` | floorplan, power grid, scan, placement and routing scripts by level, and the ECO stages (`flow/iwc_top_eco1/`, which both ECOs run, and the frozen table of each) |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `designs/` | design descriptions for the sign-off command |
-| `eco/` | the RTL and bench patches of release 1.1's ECO |
+| `eco/` | the RTL and bench patches of the ECOs of releases 1.1 (`eco/`) and 1.3 (`eco/eco2/`) |
 | `doc/` | specification, interface, design review, protocol models, figures |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools |
@@ -339,15 +417,18 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the testbench, design rules and mutants at both levels, the bench of
-release 1.1 on the patched RTL (`make eco1-bench`), the slice's flow through
+It runs the testbench, design rules and mutants at both levels, the benches
+of releases 1.1 and 1.3 on their patched RTL (`make eco1-bench`, `make
+eco2-bench`), release 1.3's bench on the 1.1 RTL, where its `resets` run must
+fail (`make eco2-bench-unmended`), the slice's flow through
 global placement with the floorplan and scan check, the equivalence of that
 netlist with the RTL, and the early constraint checks of both levels. `make
 model` runs the protocol models and `make signoff` rebuilds every level to
 GDS and runs the sign-off command and the project's own scripts; neither runs
 in CI.
 
-Both releases and their hand-offs are built from a clean checkout with
+Releases 1.0, 1.1 and 1.3 and the hand-offs of 1.0 and 1.1 are built from a
+clean checkout with
 
     make signoff SIGNOFF_JOBS=12
     make handoff
@@ -365,7 +446,13 @@ that the hold stage reads), signs it off under `signoff/iwc_top_eco1.toml`
 eco1-checks`: scan shift, the four-state reset check and the decision
 latency on the patched RTL, flat timing, targets and floorplan rules). In
 run 042 the whole target took 285 minutes on 8 sign-off threads, 69 of them
-waiting while a whole run of the grade went first.
+waiting while a whole run of the grade went first. Last, it builds
+release 1.3's ECO on the 1.1 top's final database (`make eco2-final`), signs
+it off under `signoff/iwc_top_eco2.toml` and runs the project's checks on it
+(`make eco2-checks`); from an empty build folder, `make eco2-final` with
+everything before it took 39 minutes on 4 flow threads a stage in run 043,
+13 of them in ECO 2's own stages, and the ECO's whole run with `--record`
+took 88 minutes on 8 threads.
 
 `make handoff` packs `build/handoff` for release 1.0 from those final files
 without running a stage again: GDS, LEF, Liberty at SS, TT and FF, netlist,
@@ -432,3 +519,11 @@ signoff/NAME.toml --release` gave, in the project's usual folder (run 041):
 | `iwc_slice_1ghz` | SIGNOFF PASS | 29 passed, lock and record among them; not applicable: frozen, antenna, rebuilt, levels, faults |
 
 Releases 1.0 and 1.1 stand as they were.
+
+Release 1.3 has no release commit yet. On the machine of run 043 the slice's
+release run gave SIGNOFF PASS (29 passed, lock and record among them) at
+commit `91612f6`, whose design inputs are those of the later commits. The ECO's
+release run at commit `6c247a1` gave SIGNOFF FAIL with 30 checks passed and
+`record` failed on one figure, `wire_length_um`, that `runs/signoff.csv` did
+not hold; commit `3544842` records it from a whole run. The ECO's release
+run on that commit is open.
