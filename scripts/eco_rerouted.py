@@ -6,7 +6,7 @@ start and final DEF, with touching pieces of one track joined. The stage logs
 only its count, so its list is rebuilt from its edit DEF and reports, and it
 must give the logged count.
 
-usage: eco_rerouted.py START_DEF FINAL_DEF STAGE_DIR --lef TECH_LEF CELL_LEF... [--report REPORT_JSON]
+usage: eco_rerouted.py START_DEF FINAL_DEF STAGE_DIR --lef TECH_LEF CELL_LEF... [--eco NAME] [--report REPORT_JSON]
 """
 import argparse
 import hashlib
@@ -164,12 +164,12 @@ def read_def(job):
 # STAGE LIST
 # The edit stage lists every net on a pin of a new cell and every input net
 # of a removed cell, by name, whether or not the net is left afterwards.
-def stage_list(stage, start, edit, outputs):
+def stage_list(stage, start, edit, outputs, eco="eco1"):
     with open(stage / "logs" / "edit.log") as handle:
-        logged = re.findall(r"eco1: (\d+) nets rerouted", handle.read())
+        logged = re.findall(re.escape(eco) + r": (\d+) nets rerouted", handle.read())
     lists = {}
     for name in ("added", "removed"):
-        with open(stage / "reports" / f"eco1_{name}.txt") as handle:
+        with open(stage / "reports" / f"{eco}_{name}.txt") as handle:
             lists[name] = {plain(line.split()[0]) for line in handle if line.strip()}
     if not logged or not lists["added"] or not lists["removed"]:
         raise Unreadable(f"no count of rerouted nets, added or removed cells in {stage}")
@@ -227,6 +227,7 @@ def main():
     parser.add_argument("final_def", type=Path)
     parser.add_argument("stage", type=Path, help="the stage's results folder, with 6_edit.def, logs and reports")
     parser.add_argument("--lef", type=Path, nargs="+", required=True, help="technology LEF and cell LEFs")
+    parser.add_argument("--eco", default="eco1", help="the ECO's name, which starts its log lines and lists")
     parser.add_argument("--report", type=Path, help="sign-off's report.json, whose nets_rerouted must agree")
     arguments = parser.parse_args()
 
@@ -235,7 +236,7 @@ def main():
         jobs = [(path, layers, vias) for path in (arguments.start_def, arguments.stage / "6_edit.def", arguments.final_def)]
         with Pool(3) as pool:
             start, edit, final = pool.map(read_def, jobs)
-        logged, listed, removed = stage_list(arguments.stage, start, edit, outputs)
+        logged, listed, removed = stage_list(arguments.stage, start, edit, outputs, arguments.eco)
         recorded = None
         if arguments.report:
             with open(arguments.report) as handle:
