@@ -125,7 +125,29 @@ goals (202 added, 164 removed, 0 moved), levels, equiv (1,154 outputs and
 branches 99.7%), drc, lvs, routing, ir (1.20% VDD, 1.28% VSS) and the
 timing checks. Each of the 17 recorded figures lay within its bound, and each
 equalled the recorded value. Sign-off's ``nets_rerouted``
-is 679, where the ECO stage counts 581; the two lists were not compared.
+is 679, where the ECO stage counts 581. ``scripts/eco_rerouted.py`` (given
+the ECO's name, ``--eco eco2``) rebuilt the stage's list, which gives the
+logged 581, and the frozen check's, which gives the whole run's 679, and
+sorted the difference:
+
+.. code-block:: text
+
+   python3 scripts/eco_rerouted.py build/iwc_top_eco1/final/iwc_top.def build/iwc_top_eco2/final/iwc_top.def \
+       build/iwc_top_eco2 --eco eco2 --lef /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+       /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
+       --report build/signoff/iwc_top_eco2-whole/report.json
+
+   ECO stage: 581 nets rerouted in its log, 581 in the rebuilt list
+   frozen check's rule: 679 nets with changed wiring, 679 in the sign-off report
+   in the frozen check's count only: 98
+        60  neighbour moved in the edit stage
+        33  deleted with its removed driver
+         5  neighbour, only vias or patches changed
+   in the stage's count only: 0
+
+The 33 deleted nets are the old data inputs of the 33 registers, all of them
+nets that ECO 1 had made. Of the 65 neighbours, 55 are ECO 1's own nets in
+the register block. The router does not say why it moved them.
 
 The release run of the ECO on commit 3544842, and so the release commit
 and the tag ``v1.3``, are left for a later run.
