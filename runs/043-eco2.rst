@@ -145,8 +145,8 @@ sorted the difference:
          5  neighbour, only vias or patches changed
    in the stage's count only: 0
 
-The 33 deleted nets are the old data inputs of the 33 registers, all of them
-nets that ECO 1 had made. Of the 65 neighbours, 55 are ECO 1's own nets in
+The 33 deleted nets, each driven by a removed cell, are all nets that ECO 1
+had made; which of them were the registers' old data inputs was not listed. Of the 65 neighbours, 55 are ECO 1's own nets in
 the register block. The router does not say why it moved them.
 
 The release run of the ECO on commit 3544842, and so the release commit

@@ -338,8 +338,8 @@ Known weaknesses, found by the runs or by reasoning:
   its ports, pins, pin order and outline to 1.1's, but its views are not
   packed or checked as 1.1's are (`make handoff-eco1`).
 * Release 1.3: sign-off's frozen check counts 679 rerouted nets where the ECO
-  stage counts 581 (run 043). The 98 more are 33 old data-input nets deleted
-  with their drivers, which the stage's list leaves out, and 65 neighbours
+  stage counts 581 (run 043). The 98 more are 33 nets deleted with their
+  removed drivers, which the stage's list leaves out, and 65 neighbours
   whose wires (60) or only vias and patches (5) the router changed while it
   rerouted the edited nets, 55 of them ECO 1's own nets in the register block
   (`scripts/eco_rerouted.py --eco eco2`, run 043's record). Why the router
