@@ -149,8 +149,11 @@ The 33 deleted nets, each driven by a removed cell, are all nets that ECO 1
 had made; which of them were the registers' old data inputs was not listed. Of the 65 neighbours, 55 are ECO 1's own nets in
 the register block. The router does not say why it moved them.
 
-The release run of the ECO on commit 3544842, and so the release commit
-and the tag ``v1.3``, are left for a later run.
+A release run of the ECO on commit 3544842 started at once and was stopped
+unfinished after 83 minutes, during the routing check, so that the work
+could land in time; it gave no verdict. The 27 checks that had ended all
+passed; routing, goals, levels and record had not run. The release run on that commit, and so
+the release commit and the tag ``v1.3``, are left for a later run.
 
 Not covered
 -----------
