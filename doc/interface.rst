@@ -265,10 +265,10 @@ its init sweep runs (``PORT_STATUS.core_ready`` 0), an access to them ends
 with ``reg_err`` 1, has no effect, and reads 0. A core reset that takes effect
 before the core serves an access to a core register ends it with ``reg_err``
 1. One that comes later may end it with ``reg_err`` 1, or as the core served
-it (with the read data, or with ``reg_err`` 1 for a refused access; releases
-1.0 to 1.2 may instead end it with ``reg_err`` 0 and read 0). Either way the
-reset removes any effect of the access. An address that holds no register (every address whose bits 1:0
-are not 0 among them), and a write to a read-only register, end with
+it (with the read data, or with ``reg_err`` 1 for a refused access). Either
+way the reset removes any effect of the access. An address that holds no
+register (every address whose bits 1:0 are not 0 among them), and a write to
+a read-only register, end with
 ``reg_err`` 1 and have no effect; reads of them return 0. Bits that the table
 does not name read 0.
 

@@ -930,7 +930,7 @@ Method
 The patches in ``eco/eco2/`` apply to release 1.1's patched copy, and the
 copy is synthesized with the 1.0 settings. The stages of ECO 1 then run on
 the 1.1 top's final database under the name ``eco2`` (``make eco2-final``),
-with two differences:
+with three differences:
 
 1. Cones. The old netlist is ECO 1's patched netlist (the 1.0 synthesis with
    ECO 1's cones, proved equal to the 1.1 synthesis), which matches the 1.1

@@ -49,8 +49,8 @@ section "ECO 2: register error and data held through a core reset (release
 1 GHz grade
 -----------
 
-The grade (release 1.2) builds from the copy that the patches above give, in
-a copy of its own under ``build/1ghz/src`` (``make grade-sources``). A
+The grade (release 1.2) builds from release 1.1's copy (the patches of ECO 1
+above, without those of ECO 2), in a copy of its own under ``build/1ghz/src`` (``make grade-sources``). A
 change of the grade's own would be a patch in ``eco/1ghz/``, applied after
 these in name order. There is none: the grade's timing closed with release 1.1's RTL
 (run 040). The line hash change that was tried there is kept in
