@@ -14,6 +14,7 @@ include flow/iwc_top_eco1.mk
 include flow/iwc_top_eco2.mk
 include flow/iwc_1ghz.mk
 include flow/iwc_1ghz_worklist.mk
+include flow/iwc_1ghz_eco2.mk
 
 LEVELS := iwc_slice iwc_top
 SIGNOFF := signoff
@@ -32,7 +33,10 @@ help:
 	@echo "make handoff   both levels' views, layouts, budget, pin orders and flat timing in build/handoff, from make signoff's files"
 	@echo "make handoff-eco1  the same for release 1.1 in build/handoff-eco1, from the ECO'd top's final files"
 	@echo "make eco2-final    release 1.3's top: ECO 2 on the 1.1 top's final database"
-	@echo "make signoff-1ghz  both levels of the 1 GHz grade rebuilt to GDS and signed off, with the grade's checks"
+	@echo "make signoff-1ghz  both levels of the 1 GHz grade rebuilt to GDS and signed off, with the grade's checks, then"
+	@echo "                   release 1.4: ECO 2 on the grade's top, signed off and checked"
+	@echo "make handoff-eco2  release 1.3's hand-off in build/handoff-eco2"
+	@echo "make handoff-1ghz-eco2  release 1.4's hand-off in build/handoff-1ghz-eco2"
 
 # FUNCTION
 # Each level runs the same bench; the slice is tested where it stands.
@@ -103,7 +107,8 @@ $(eval $(call signoff_run,iwc_top_eco2,$(call signoff_layout,$(IWC_TOP_ECO2_FINA
     $(IWC_SLICE)/final/iwc_slice.gds $(IWC_SLICE)/final/iwc_slice.lef $(foreach corner,SS TT FF,$(IWC_SLICE)/final/iwc_slice_$(corner).lib)))
 
 # 1 GHZ GRADE
-# Both grade levels built and signed off, then the grade's project checks.
+# Both grade levels built and signed off, then the grade's project checks,
+# then ECO 2 on the grade's top (release 1.4) with its sign-off and checks.
 # Release 1.0 and 1.1 are not judged here. The 1.1 top is built to its final
 # layout, though, since the grade's top abstract must equal its abstract.
 .PHONY: signoff-1ghz
@@ -114,6 +119,9 @@ signoff-1ghz:
 	$(MAKE) $(SIGNOFF_OUT)/iwc_top_1ghz.done
 	$(MAKE) eco1-final
 	$(MAKE) grade-checks grade-abstract-check
+	$(MAKE) grade-eco2-final
+	$(MAKE) $(SIGNOFF_OUT)/iwc_top_1ghz_eco2.done
+	$(MAKE) grade-eco2-checks grade-eco2-abstract-check
 $(eval $(call signoff_run,iwc_slice_1ghz,$(call signoff_layout,$(IWC_SLICE_1GHZ)/final,iwc_slice) \
     $(IWC_SLICE_1GHZ)/synth/iwc_slice.v))
 $(eval $(call signoff_run,iwc_top_1ghz,$(call signoff_layout,$(IWC_TOP_1GHZ)/final,iwc_top) $(IWC_TOP_1GHZ_SYNTH)/iwc_top.v \
@@ -121,4 +129,4 @@ $(eval $(call signoff_run,iwc_top_1ghz,$(call signoff_layout,$(IWC_TOP_1GHZ)/fin
     $(foreach corner,SS TT FF,$(IWC_SLICE_1GHZ)/final/iwc_slice_$(corner).lib)))
 
 # CONTINUOUS INTEGRATION
-ci: function eco1-bench eco2-bench eco2-bench-unmended grade-ci iwc_slice-place iwc_slice-check iwc_slice-check-bad iwc_slice-equiv iwc_slice-equiv-bad early latency latency-bad xcheck xcheck-bad scan-sim-slice scan-sim-slice-bad
+ci: function eco1-bench eco2-bench eco2-bench-unmended grade-eco2-bench grade-eco2-bench-unmended grade-ci iwc_slice-place iwc_slice-check iwc_slice-check-bad iwc_slice-equiv iwc_slice-equiv-bad early latency latency-bad xcheck xcheck-bad scan-sim-slice scan-sim-slice-bad

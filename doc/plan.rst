@@ -909,7 +909,9 @@ has passed the two-flop synchronizer into ``clk_reg``, the synchronizer still
 delivers the acknowledge and the port takes the cleared error and data: a read
 ends with ``reg_err`` 0 and data 0, and a write to a read-only register ends
 with ``reg_err`` 0. Release 1.3 mends this with a functional ECO on the 1.1
-top's final database. The slice is not touched.
+top's final database, and release 1.4 makes the same ECO on the 1 GHz grade
+(section "ECO 2 on the 1 GHz grade (release 1.4)"). The slice is not
+touched.
 
 Structure
 ~~~~~~~~~
@@ -1073,3 +1075,38 @@ the top 1.7% (11.9 mV). Macro power for the drop is scaled by 1000/850 to
 3.53 mW per data macro, 0.71 mW per tag macro and 1.18 mW for the counter
 macro, 21.0 mW per slice and 168 mW for the eight (estimate). The grade's
 slice drops 0.53% (run 038).
+
+ECO 2 on the 1 GHz grade (release 1.4)
+--------------------------------------
+
+The grade (release 1.2) builds from release 1.1's sources and carries the
+register-port defect that section "ECO 2: register error and data held
+through a core reset (release 1.3)" describes. Release 1.4 makes the same
+change, with the same patches, on the grade top's final database; the grade
+slice is not touched, and the top keeps the grade's outline, pins, pin order,
+placement and clock tree, so its abstract stays release 1.1's.
+
+Method
+~~~~~~
+
+``make grade-eco2-final`` applies the patches in ``eco/eco2/`` to the grade's
+copy of the sources and synthesizes it with the grade top's settings and
+constraints. The old netlist is the grade top's own synthesis, which its
+final database was built from. The stages of ECO 2 then run on the grade
+top's final database under the name ``eco2``, with the grade's constraints,
+slice views and settings: the edit, the finish stage, and the hold stage on
+sign-off's extraction of the finished layout, with the grade's 45 ps setup
+floor for a hold buffer. As in ECO 2, each register that loses its reset is
+taken as its old register, the proof passes in the first round, and no flop
+is added.
+
+ECO targets
+~~~~~~~~~~~
+
+The grade's new synthesis has 195 gates in the 33 changed cones, so at least
+195 cells are added; we allow 10% for the hold stage's buffers and sizing, so
+at most 214. In the grade's synthesis 154 gates lose every load when the ends
+move, and we allow 25% for the repair and hold buffers in the layout's old
+cones, so 154 to 192 cells are removed. No start cell may move. The
+configuration bounds the three figures as goals, and its crossing reason for
+the core's read data and error is that of release 1.3.

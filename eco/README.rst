@@ -55,3 +55,15 @@ change of the grade's own would be a patch in ``eco/1ghz/``, applied after
 these in name order. There is none: the grade's timing closed with release 1.1's RTL
 (run 040). The line hash change that was tried there is kept in
 ``runs/1ghz/line_hash.patch`` and is not applied.
+
+ECO 2 on the 1 GHz grade
+------------------------
+
+Release 1.4 is the grade with the patches in ``eco2/`` applied to the grade's
+copy, under ``build/1ghz_eco2/src`` (``make grade-eco2-sources``). The copy
+is synthesized with the grade top's settings, signed off under
+``signoff/iwc_top_1ghz_eco2.toml``, and ``make grade-eco2-final`` builds the
+ECO on the grade top's final database, as the specification describes in
+section "ECO 2 on the 1 GHz grade (release 1.4)". ``make
+grade-eco2-bench-unmended`` runs the patched bench on the grade's RTL at
+1.000 ns, where it must fail.

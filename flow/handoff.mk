@@ -59,7 +59,7 @@ handoff: $(HANDOFF_SCRIPTS)
 	@python3 scripts/handoff_pack.py flat-present $(HANDOFF_SOURCES) \
 	    || { echo "handoff: flat timing is missing; running make flat-timing"; \
 	         $(MAKE) --no-print-directory flat-timing FLAT_TOP=$(HANDOFF_TOP_FINAL) FLAT_SLICE=$(HANDOFF_SLICE_FINAL) \
-	             FLAT_TABLES=$(HANDOFF_FLAT_TABLES) FLAT=$(HANDOFF_FLAT_LOGS); }
+	             FLAT_SDC_DIR=$(HANDOFF_CONSTRAINTS) FLAT_TABLES=$(HANDOFF_FLAT_TABLES) FLAT=$(HANDOFF_FLAT_LOGS); }
 	python3 scripts/handoff_pack.py pack $(HANDOFF_SOURCES) --out $(HANDOFF)
 	python3 scripts/handoff_check.py $(HANDOFF) --helper $(HANDOFF_SDC_HELPER)
 
@@ -236,3 +236,35 @@ HANDOFF_1GHZ_SETTINGS = HANDOFF=$(HANDOFF_1GHZ) HANDOFF_WORK=$(HANDOFF_1GHZ_WORK
 handoff-1ghz: grade-abstract-check
 handoff-1ghz handoff-1ghz-check handoff-1ghz-check-bad handoff-1ghz-sdc-arcs handoff-1ghz-sdc-arcs-bad: handoff-1ghz%:
 	$(MAKE) --no-print-directory handoff$* $(HANDOFF_1GHZ_SETTINGS)
+
+# RELEASE 1.3
+# ECO 2's top with the 1.0 slice, packed as release 1.1 is. The ECO writes the
+# top's views beside its final files, and they are read there as they stand.
+HANDOFF_ECO2 ?= build/handoff-eco2
+HANDOFF_ECO2_WORK ?= build/checks/handoff-eco2
+HANDOFF_ECO2_SETTINGS = HANDOFF=$(HANDOFF_ECO2) HANDOFF_WORK=$(HANDOFF_ECO2_WORK) \
+    HANDOFF_TOP_FINAL=build/iwc_top_eco2/final HANDOFF_TOP_VIEWS=build/iwc_top_eco2/final \
+    HANDOFF_TOP_SIGNOFF=build/signoff/iwc_top_eco2 HANDOFF_VIEWS_WRITE=no \
+    HANDOFF_FLAT_TABLES=$(HANDOFF_ECO2_WORK)/flat_tables HANDOFF_FLAT_LOGS=$(HANDOFF_ECO2_WORK)/flat
+
+.PHONY: handoff-eco2 handoff-eco2-check handoff-eco2-sdc-arcs
+handoff-eco2 handoff-eco2-check handoff-eco2-sdc-arcs: handoff-eco2%:
+	$(MAKE) --no-print-directory handoff$* $(HANDOFF_ECO2_SETTINGS)
+
+# RELEASE 1.4
+# ECO 2's top of the 1 GHz grade with the grade slice, packed as release 1.2
+# is, with the grade's constraints and budget. The top's abstract must still
+# equal release 1.1's.
+HANDOFF_1GHZ_ECO2 ?= build/handoff-1ghz-eco2
+HANDOFF_1GHZ_ECO2_WORK ?= build/checks/handoff-1ghz-eco2
+HANDOFF_1GHZ_ECO2_SETTINGS = HANDOFF=$(HANDOFF_1GHZ_ECO2) HANDOFF_WORK=$(HANDOFF_1GHZ_ECO2_WORK) \
+    HANDOFF_SLICE_FINAL=build/iwc_slice_1ghz/final HANDOFF_TOP_FINAL=build/iwc_top_1ghz_eco2/final \
+    HANDOFF_TOP_VIEWS=build/iwc_top_1ghz_eco2/final HANDOFF_VIEWS_WRITE=no \
+    HANDOFF_SLICE_SIGNOFF=build/signoff/iwc_slice_1ghz HANDOFF_TOP_SIGNOFF=build/signoff/iwc_top_1ghz_eco2 \
+    HANDOFF_FLAT_TABLES=$(HANDOFF_1GHZ_ECO2_WORK)/flat_tables HANDOFF_FLAT_LOGS=$(HANDOFF_1GHZ_ECO2_WORK)/flat \
+    HANDOFF_CONSTRAINTS=constraints/1ghz
+
+.PHONY: handoff-1ghz-eco2 handoff-1ghz-eco2-check handoff-1ghz-eco2-check-bad handoff-1ghz-eco2-sdc-arcs
+handoff-1ghz-eco2: grade-eco2-abstract-check
+handoff-1ghz-eco2 handoff-1ghz-eco2-check handoff-1ghz-eco2-check-bad handoff-1ghz-eco2-sdc-arcs: handoff-1ghz-eco2%:
+	$(MAKE) --no-print-directory handoff$* $(HANDOFF_1GHZ_ECO2_SETTINGS)

@@ -126,7 +126,7 @@ reason = "address, direction and write data are held while the request is high, 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_core.core_rdata", "u_reg_core.core_err"]
-reason = "read data and error are held while the core's acknowledge is high, and the register side takes them once the synchronized acknowledge is seen; a core reset clears them with the acknowledge, so one that takes effect while the acknowledge is still in the synchronizer lets the register side take cleared values (a known defect of this release, mended by ECO 2 in release 1.3)"
+reason = "read data and error are held while the core's acknowledge is high, and the register side takes them once the synchronized acknowledge is seen; a core reset clears them with the acknowledge, so one that takes effect while the acknowledge is still in the synchronizer lets the register side take cleared values (a known defect of this release)"
 
 # RESETS
 [[crossing]]
