@@ -58,3 +58,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 043,2026-12-23,91612f6,iwc_top_eco2,signoff,0.120,0.000,0.0112,,,22544,139175,"figure checks only (design bench size placement slack power exceptions constrained) with --record, 48 min: 17 figures recorded in 6c247a1; the routing check and its wire length left out"
 043,2026-12-23,6c247a1,iwc_top_eco2,release,0.120,0.000,0.0112,0,0,22544,139175,"signoff --release in the working copy, 80 min: SIGNOFF FAIL, 30 passed, record failed on wire_length_um (not recorded); frozen goals levels lock equiv mutants drc lvs routing ir pass; 202 added 164 removed 0 moved; 679 nets rerouted; drop 1.20% VDD 1.28% VSS; power 515.6 mW"
 043,2026-12-23,6c247a1,iwc_top_eco2,signoff,0.120,0.000,0.0112,0,0,22544,139175,"whole run with --record, 88 min on 8 threads: SIGNOFF PASS 30 checks; 18 figures recorded in 3544842 (wire length 3200318 um among them); every figure but the RTL simulation time equal to the release run of 6c247a1"
+044,2026-12-23,512437c,iwc_slice,release,0.093,0.000,0.009,0,0,4262,23857,"signoff --release in the working copy, 4 threads: SIGNOFF PASS 29 checks with lock and record passing; figures of run 042"
+044,2026-12-23,512437c,iwc_top_eco2,release,0.120,0.000,0.0112,0,0,22544,139175,"signoff --release in the working copy, 103 min on 8 threads: SIGNOFF PASS 31 checks (lock frozen routing levels goals record among them); every figure equal to run 043; tag v1.3"
+044,2026-12-23,512437c,iwc_top_eco2,handoff,,,,,,,,"make handoff-eco2: 43 files, check 12 passed; make handoff-eco2-sdc-arcs: 48288 arcs, 0 differ beyond 0.01 ps"
