@@ -69,6 +69,24 @@ iwc_top_1ghz,setup_slack_ns,0.009097
 iwc_top_1ghz,synth_cells,90106
 iwc_top_1ghz,timed_endpoints,142730
 iwc_top_1ghz,wire_length_um,3.20714e+06
+iwc_top_1ghz_eco2,bench_cycles,7908
+iwc_top_1ghz_eco2,bench_lines_per_kcycle,2001
+iwc_top_1ghz_eco2,bench_llc_only_lines_per_kcycle,1001
+iwc_top_1ghz_eco2,bench_one_slice_lines_per_kcycle,501
+iwc_top_1ghz_eco2,bench_random_lines_per_kcycle,1394
+iwc_top_1ghz_eco2,cell_area_um2,23941.9
+iwc_top_1ghz_eco2,core_area_um2,291631
+iwc_top_1ghz_eco2,die_area_um2,294856
+iwc_top_1ghz_eco2,excepted_endpoints,308
+iwc_top_1ghz_eco2,exceptions,18
+iwc_top_1ghz_eco2,hold_slack_ns,0.005917
+iwc_top_1ghz_eco2,max_delays_ns,11
+iwc_top_1ghz_eco2,period_ns,1
+iwc_top_1ghz_eco2,power_mw,609.483
+iwc_top_1ghz_eco2,setup_slack_ns,0.008851
+iwc_top_1ghz_eco2,synth_cells,90146
+iwc_top_1ghz_eco2,timed_endpoints,142730
+iwc_top_1ghz_eco2,wire_length_um,3.20919e+06
 iwc_top_eco1,bench_cycles,7762
 iwc_top_eco1,bench_lines_per_kcycle,2001
 iwc_top_eco1,bench_llc_only_lines_per_kcycle,1001
