@@ -15,19 +15,80 @@ east edge, the tag macros in a column in the logic, and every signal pin on
 M4 on the west edge, which faces the spine. The routed top of the closing run
 (run 028) is in `doc/figures/iwc_top_routed.png`.
 
-## Release 1.3: register error and data held through a core reset
+## Releases and the register-port defect
 
 Releases 1.0, 1.1 and 1.2 carry a defect in the register port. When a core
 reset takes effect after the core has served an access to a core register,
 but before its acknowledge has passed the synchronizer into `clk_reg`, the
 reset clears the error and read data that the acknowledge qualifies: a read
 ends with `reg_err` 0 and data 0, and a write to a read-only core register
-ends with `reg_err` 0. Release 1.3 mends it in release 1.1's design, with the
-patch `eco/eco2/rtl.patch` of commit `dd34130`: the core's error and read data
-leave the core reset and load only when the core serves a request, so they
-hold from one serve to the next. The 1 GHz grade (release 1.2) is not mended.
+ends with `reg_err` 0. The mend is the patch `eco/eco2/rtl.patch` of commit
+`dd34130`: the core's error and read data leave the core reset and load only
+when the core serves a request, so they hold from one serve to the next.
+Release 1.3 makes it in the 850 MHz design, and release 1.4 in the 1 GHz
+grade.
 
-The mend is a second functional ECO on the 1.1 top's final database, made by
+| Release | Tag, commit | Core clock | Register-port defect |
+|---|---|---|---|
+| 1.0 | `v1.0`, `1dde773` | 850 MHz | carried |
+| 1.1 (drain stall counters) | `v1.1`, `5bbe2a6` | 850 MHz | carried |
+| 1.2 (1 GHz grade) | `v1.2`, `2485d28` | 1 GHz | carried |
+| 1.3 (ECO 2 on 1.1) | `v1.3`, `512437c` | 850 MHz | mended (patch of `dd34130`) |
+| 1.4 (ECO 2 on 1.2) | not released; signed off at `512437c` | 1 GHz | mended (patch of `dd34130`, grade ECO of `512437c`) |
+
+## Release 1.4: the 1 GHz grade with ECO 2
+
+Release 1.4 is the 1 GHz grade (release 1.2) with release 1.3's change,
+made on the grade top's final database by the same stages (`make
+grade-eco2-final`; the specification's section "ECO 2 on the 1 GHz grade
+(release 1.4)"). The patches of `eco/eco2/` apply to the grade's copy of the
+sources, which is synthesized with the grade top's settings; the 33 error
+and read data registers take new cones, 195 gates are copied in and 164
+cells of the old cones removed, no flop is added, and the grade slice is
+release 1.2's. The top keeps the grade's outline, pins, pin order, placement
+and clock tree, so its abstract is still release 1.1's. Its sign-off
+configuration, `signoff/iwc_top_1ghz_eco2.toml`, includes the grade's
+locked top limits, a frozen table on the grade top and its own goals. `make
+grade-eco2-bench` runs the bench on the mended grade at 1.000 ns, and `make
+grade-eco2-bench-unmended` runs its `resets` sweep on the grade's RTL at
+1.000 ns, where it must fail, and does.
+
+![ECO 2 in the grade's register block, run 045](doc/figures/iwc_top_1ghz_eco2_registers.png)
+
+The register block at the grade top's west edge (run 045, 72 x 48 um, wires
+left out): the gates that the ECO copied in, in green, and the 33 error and
+read data registers, in yellow.
+
+### Targets and results (release 1.4)
+
+Figures come from run 045 on the layouts that commit `512437c` builds: the
+ECO's whole sign-off run with `--record`, and the project's checks on the
+same layout (`make grade-eco2-checks`, `make grade-eco2-abstract-check`,
+`make grade-eco2-bench`, `make grade-eco2-bench-unmended`).
+
+| Target | Measured | Source |
+|---|---|---|
+| ECO signed off, [frozen] passing | SIGNOFF PASS, 30 checks passed, record written; ports, pins, pin order, outline, placement and clock tree unchanged outside the 164 removed cells | run 045 |
+| ECO targets: cells added 195 to 214, removed 154 to 192, moved 0 | 195 added, 164 removed, 0 moved; 587 nets rerouted by the stage (sign-off's `nets_rerouted`: 625) | run 045 |
+| Core clock 1 GHz, setup at SS / hold at FF | +8.9 ps / +5.9 ps, sign-off extraction (grade top: +9.1 / +4.8 ps) | run 045 |
+| Flat timing, every slice boundary path in all eight contexts | all positive at SS and FF in both modes: least setup +101.3 ps, least hold +30.8 ps | `make grade-eco2-checks` |
+| Scan shift through every chain | 9 chains pass, 91,997 flops | `make grade-eco2-checks` |
+| Four-state reset check, decision latency at most 8 cycles | 0 unknown samples; 5 cycles at every slice | `make grade-eco2-checks` |
+| SLVT at most 32% of cells | 26.0% (38,273 of 146,996) | `make grade-eco2-checks` |
+| Floorplan rules, channels at most 10 um | pass; 2.97 um | `make grade-eco2-checks` |
+| Top abstract equal to release 1.1's | 353.646 x 833.76 um, 2,416 pins, 2,621 shapes | `make grade-eco2-abstract-check` |
+| Static drop, top 1.7% | 1.49% (10.5 mV) on the worse rail (estimate) | run 045 |
+| Power at TT, `workload` | 609.5 mW (estimate) | run 045 |
+| Bench, coverage, mutants | 12 runs pass at 1.000 ns; lines 100%, branches 99.7%; mutants 96.7% and 100% | run 045 |
+| Throughput of the locked bench at 1.000 ns, 2,000 lines per 1,000 cycles | 2,001; LLC-only 1,001; one slice 501 | run 045 |
+| A core reset swept over the acknowledge of a `CONTROL` read and a `LINES_IN` write at 1.000 ns (33 starts each) | no read returns wrong data (20 end with `reg_err` 0 and `CONTROL`'s value), no write ends without `reg_err`; on the grade's RTL 20 reads return 0 and 20 writes end without `reg_err`, and the run fails | `make grade-eco2-bench`, `make grade-eco2-bench-unmended`, run 045 |
+| Size | 90,146 synthesized cells (`synth_cells`); 146,996 placed | run 045 |
+| Hand-off with plain SDC, port arcs equal to the project's SDC | 43 files, check passes and fails on its bad copy; 48,288 port arcs, none differs beyond 0.01 ps; flat timing at 1.000 ns | run 045 |
+
+## Release 1.3: register error and data held through a core reset
+
+Release 1.3 mends the register-port defect in release 1.1's design. The
+mend is a second functional ECO on the 1.1 top's final database, made by
 the stages of release 1.1's ECO (`make eco2-final`; the specification's
 section "ECO 2: register error and data held through a core reset (release
 1.3)"). Only the data inputs of the 33 error and read data registers take new
@@ -50,7 +111,8 @@ data registers, in yellow.
 Figures come from run 043 on the layouts that commit `6c247a1` rebuilds:
 the ECO's whole sign-off run with `--record` at that commit, and the
 project's checks on the same layout (`make eco2-checks`, `make eco2-bench`,
-`make eco2-bench-unmended`).
+`make eco2-bench-unmended`). The release run on commit `512437c`, on layouts
+rebuilt on another machine, gave the same figures (run 044).
 
 | Target | Measured | Source |
 |---|---|---|
@@ -67,18 +129,21 @@ project's checks on the same layout (`make eco2-checks`, `make eco2-bench`,
 | Bench, coverage, mutants | 12 runs pass; lines 100%, branches 99.7%; mutants 96.7% and 100% | run 043 |
 | A core reset swept over the acknowledge of a `CONTROL` read and a `LINES_IN` write (33 starts each) | no read returns wrong data (17 end with `reg_err` 0 and `CONTROL`'s value), no write ends without `reg_err`; on the 1.1 RTL 17 reads return 0 and 17 writes end without `reg_err`, and the run fails | `make eco2-bench`, `make eco2-bench-unmended`, run 043 |
 | Size | 90,429 synthesized cells (`synth_cells`); 139,175 placed | run 043 |
+| Released: release runs of the ECO and the slice | SIGNOFF PASS, 31 checks with lock, frozen, goals, levels and record; slice 29 | run 044 |
+| Hand-off with plain SDC, port arcs equal to the project's SDC | 43 files, check passes; 48,288 port arcs, none differs beyond 0.01 ps | run 044 |
 
 ## 1 GHz grade (release 1.2)
 
 The 1 GHz grade is release 1.1's function with `clk_core` at 1.000 ns, in the
 same footprint: the top keeps 1.1's outline, pins, pin order and layers, and
 the slice its outline, pin edge and pin order. It builds from release 1.1's
-patched sources in folders of its own (`build/iwc_slice_1ghz`,
+patched sources (without ECO 2) in folders of its own (`build/iwc_slice_1ghz`,
 `build/iwc_top_1ghz`), with constraints that `scripts/grade_constraints.py`
 writes from the unchanged 1.x files (`constraints/1ghz`) and a slice budget
 of its own. The RTL of release 1.1 is unchanged. `make signoff-1ghz` builds
-and signs off both grade levels and runs the grade's checks; `make signoff`
-still builds and judges releases 1.0 and 1.1 only. The specification's
+and signs off both grade levels and runs the grade's checks, then builds,
+signs off and checks release 1.4; `make signoff` builds and judges releases
+1.0, 1.1 and 1.3. The specification's
 section "1 GHz grade (release 1.2)" derives the grade's budgets, drop shares
 and outline.
 
@@ -134,8 +199,9 @@ A clean checkout's `make signoff-1ghz` ran whole at commit `55b7598` (run
 042): both grade configurations gave SIGNOFF PASS, every grade check passed
 and the top abstract equalled release 1.1's, with run 041's figures. In that
 commit the target builds the 1.1 top before the abstract comparison, which
-had read a file that nothing in the target built. Nothing of the grade is
-open.
+had read a file that nothing in the target built. Release 1.2 carries the
+register-port defect, which release 1.4 mends on the grade. Its hand-off's
+flat timing was run with the 1.x constraints (below, under known weaknesses).
 
 Found on the way, each with its run:
 
@@ -283,18 +349,25 @@ With the grade in the tree, a clean checkout's `make signoff` at commit
 SIGNOFF PASS, every project check passed, and every figure equalled runs
 028 and 034.
 
-Release 1.3's ECO is signed off, and its release is open. On a new
-machine, with an empty build folder, `make eco2-final` rebuilt the ECO on the
-1.1 top, and its whole run under `signoff/iwc_top_eco2.toml` with `--record`
-at commit `6c247a1` gives SIGNOFF PASS (30 checks passed, record written),
-with the frozen check and its own goals passing (run 043). The project's
-checks pass on its layout (`make eco2-checks`), and the slice's release run
-passes. The ECO's release run at commit `6c247a1` passed every check but
-`record`: the recorded figures had come from a run that left the routing
-check out, so `wire_length_um` was missing from `runs/signoff.csv`. Commit
-`3544842` holds the whole run's record. The ECO's release run on that commit
-and the tag `v1.3` are still to do. The defect stays in releases 1.0, 1.1
-and 1.2.
+Release 1.3 is signed off and released. Its whole run under
+`signoff/iwc_top_eco2.toml` with `--record` gives SIGNOFF PASS with the
+frozen check and its own goals passing (run 043), and the project's checks
+pass on its layout (`make eco2-checks`). Release 1.3 is commit `512437c`,
+tagged `v1.3`: on layouts rebuilt from an empty build folder, the release
+runs of the ECO and the slice in a clean working copy of that commit give
+SIGNOFF PASS (run 044), with lock, frozen, goals, levels and record passing,
+and `make handoff-eco2` packs and checks its hand-off.
+
+Release 1.4's ECO is signed off, and its release is open. Its whole run
+under `signoff/iwc_top_1ghz_eco2.toml` with `--record` gives SIGNOFF PASS
+(30 checks) with the frozen check, its own goals and the levels check on the
+grade slice's whole run passing (run 045), on the layouts that commit
+`512437c` builds from an empty build folder. The grade's project checks pass
+on its layout, its abstract is release 1.1's, and `make handoff-1ghz-eco2`
+packs and checks its hand-off. The release run under `--release`, and so
+the release commit and the tag `v1.4`, are still to do: a whole top run
+takes about 100 minutes here, and one started after the record would have
+ended after the time left for this work to land.
 
 The power grid feed points are our assumption of a bump array (40 um, VDD and
 VSS alternating, every bump on two M9 straps of its net) until chip
@@ -329,14 +402,26 @@ from a report, a review or a failing test.
 
 Known weaknesses, found by the runs or by reasoning:
 
-* Releases 1.0, 1.1 and 1.2 carry the register-port defect that release 1.3
-  mends: a core reset that takes effect after the core served an access to a
-  core register, but before its acknowledge crossed into `clk_reg`, ends a
-  read with data 0 and `reg_err` 0, and a refused write with `reg_err` 0.
-  The 1 GHz grade has no mended release.
-* Release 1.3: no hand-off package is packed for it. The frozen check holds
-  its ports, pins, pin order and outline to 1.1's, but its views are not
-  packed or checked as 1.1's are (`make handoff-eco1`).
+* Releases 1.0, 1.1 and 1.2 carry the register-port defect that releases
+  1.3 and 1.4 mend: a core reset that takes effect after the core served an
+  access to a core register, but before its acknowledge crossed into
+  `clk_reg`, ends a read with data 0 and `reg_err` 0, and a refused write
+  with `reg_err` 0.
+* Release 1.2's hand-off: when its flat timing tables were missing, `make
+  handoff-1ghz` ran flat timing without the grade's constraint folder, so
+  with the 1.x SDC files (850 MHz) and budget, and a clean build lacks them.
+  This was found by reading the make rule, which now passes the hand-off's
+  constraints; the package of run 041 was not packed again, so its flat
+  summary is not known to be at 1.000 ns. Release 1.4's hand-off is packed
+  with the corrected rule.
+* Release 1.4 is not released: its release run, release commit and tag
+  `v1.4` are still to do (run 045).
+* Release 1.4: sign-off's frozen check counts 625 rerouted nets where the
+  ECO stage counts 587 (run 045); the 38 more are not sorted.
+* Release 1.4: the flow's extraction reads the fabric hash end
+  `in0_addr[16]` at -10.6 ps flat at SS (the grade's top: -9.3 ps). It is a
+  top path from a fabric input, not a slice boundary path, and sign-off's
+  extraction passes it (run 045).
 * Release 1.3: sign-off's frozen check counts 679 rerouted nets where the ECO
   stage counts 581 (run 043). The 98 more are 33 nets deleted with their
   removed drivers, which the stage's list leaves out, and 65 neighbours
@@ -398,11 +483,11 @@ Known weaknesses, found by the runs or by reasoning:
 | `tb/` | self-checking testbench and reference model |
 | `model/` | protocol models (Murphi) |
 | `constraints/` | SDC by level and mode, and the slice budget |
-| `flow/` | floorplan, power grid, scan, placement and routing scripts by level, and the ECO stages (`flow/iwc_top_eco1/`, which both ECOs run, and the frozen table of each) |
+| `flow/` | floorplan, power grid, scan, placement and routing scripts by level, and the ECO stages (`flow/iwc_top_eco1/`, which every ECO runs, and the frozen table of each, `flow/iwc_1ghz_eco2/` for release 1.4's) |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `designs/` | design descriptions for the sign-off command |
-| `eco/` | the RTL and bench patches of the ECOs of releases 1.1 (`eco/`) and 1.3 (`eco/eco2/`) |
+| `eco/` | the RTL and bench patches of the ECOs of releases 1.1 (`eco/`) and 1.3 and 1.4 (`eco/eco2/`) |
 | `doc/` | specification, interface, design review, protocol models, figures |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools |
@@ -422,21 +507,25 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the testbench, design rules and mutants at both levels, the benches
-of releases 1.1 and 1.3 on their patched RTL (`make eco1-bench`, `make
-eco2-bench`), release 1.3's bench on the 1.1 RTL, where its `resets` run must
-fail (`make eco2-bench-unmended`), the slice's flow through
+of releases 1.1, 1.3 and 1.4 on their patched RTL (`make eco1-bench`, `make
+eco2-bench`, `make grade-eco2-bench`, the last at 1.000 ns), release 1.3's
+bench on the 1.1 RTL and on the grade's RTL at 1.000 ns, where its `resets`
+run must fail (`make eco2-bench-unmended`, `make
+grade-eco2-bench-unmended`), the grade's constraint, lock and early checks,
+the slice's flow through
 global placement with the floorplan and scan check, the equivalence of that
 netlist with the RTL, and the early constraint checks of both levels. `make
 model` runs the protocol models and `make signoff` rebuilds every level to
 GDS and runs the sign-off command and the project's own scripts; neither runs
 in CI.
 
-Releases 1.0, 1.1 and 1.3 and the hand-offs of 1.0 and 1.1 are built from a
-clean checkout with
+Releases 1.0, 1.1 and 1.3 and their hand-offs are built from a clean
+checkout with
 
     make signoff SIGNOFF_JOBS=12
     make handoff
     make handoff-eco1
+    make handoff-eco2
 
 `make signoff` first rebuilds release 1.0: both levels from their sources,
 each signed off, and the project's checks on the final layouts. On 12
@@ -467,19 +556,28 @@ compares the port timing of the plain SDC with that of the project's
 constraints. `make handoff-eco1` packs release 1.1 into `build/handoff-eco1`
 by the same rules, from the ECO's final files and its sign-off run with the
 slice of release 1.0; `make handoff-eco1-check` and `make
-handoff-eco1-sdc-arcs` check it. The integration notes
+handoff-eco1-sdc-arcs` check it, and `make handoff-eco2` with its `-check`
+and `-sdc-arcs` targets does the same for release 1.3. The integration notes
 (`doc/integration.rst`) describe what each view holds.
 
-The 1 GHz grade and its hand-off are built from a clean checkout with
+The 1 GHz grade (releases 1.2 and 1.4) and the hand-offs are built from a
+clean checkout with
 
     make signoff-1ghz
     make handoff-1ghz
+    make handoff-1ghz-eco2
 
 `make signoff-1ghz` builds the grade slice and top from release 1.1's
 patched sources, signs each off, builds the 1.1 top for the abstract
 comparison and runs the grade's checks. In run 042 it took 234 minutes on 8
 sign-off threads, 85 of them waiting while whole runs of a `make signoff`
-beside it went first, so about two and a half hours alone. Both targets
+beside it went first, so about two and a half hours alone. It then builds
+release 1.4's ECO on the grade top (`make grade-eco2-final`, about 20
+minutes in run 045), signs it off under `signoff/iwc_top_1ghz_eco2.toml`
+(a whole top run, 90 to 105 minutes on 8 threads) and runs its checks
+(`make grade-eco2-checks`, `make grade-eco2-abstract-check`).
+`make handoff-1ghz-eco2` packs release 1.4 with the grade slice into
+`build/handoff-1ghz-eco2`. Both targets
 resume after a stop from the stages and sign-off runs already done on the
 same inputs.
 
@@ -524,10 +622,20 @@ signoff/NAME.toml --release` gave, in the project's usual folder (run 041):
 
 Releases 1.0 and 1.1 stand as they were.
 
-Release 1.3 has no release commit yet. On the machine of run 043 the slice's
-release run gave SIGNOFF PASS (29 passed, lock and record among them) at
-commit `91612f6`, whose design inputs are those of the later commits. The ECO's
-release run at commit `6c247a1` gave SIGNOFF FAIL with 30 checks passed and
-`record` failed on one figure, `wire_length_um`, that `runs/signoff.csv` did
-not hold; commit `3544842` records it from a whole run. The ECO's release
-run on that commit is open.
+Release 1.3 is commit `512437c`, tagged `v1.3`. On a new machine the
+layouts were rebuilt from an empty build folder, and `signoff run
+signoff/NAME.toml --release` gave, in a clean working copy of that commit in
+the project's usual folder (run 044):
+
+| Configuration | Release verdict | Checks |
+|---|---|---|
+| `iwc_top_eco2` | SIGNOFF PASS | 31 passed, lock, frozen, goals, levels and record among them; not applicable: antenna, rebuilt, faults |
+| `iwc_slice` | SIGNOFF PASS | 29 passed, lock and record among them; not applicable: frozen, antenna, rebuilt, levels, faults |
+
+Every figure of the ECO's release run equals run 043's. Earlier release runs
+of the ECO, at `6c247a1` (record failed on a figure that had not been
+recorded) and at `3544842` (stopped before a verdict), gave no release.
+
+Release 1.4 has no release commit yet: its release run (`signoff run
+signoff/iwc_top_1ghz_eco2.toml --release` with the grade slice's, in a clean
+working copy of a commit that holds run 045's record) is still to do.
