@@ -1095,8 +1095,10 @@ constraints. The old netlist is the grade top's own synthesis, which its
 final database was built from. The stages of ECO 2 then run on the grade
 top's final database under the name ``eco2``, with the grade's constraints,
 slice views and settings: the edit, the finish stage, and the hold stage on
-sign-off's extraction of the finished layout, with the grade's 45 ps setup
-floor for a hold buffer. As in ECO 2, each register that loses its reset is
+sign-off's extraction of the finished layout. That stage raises only the
+ECO's own ends and does not read the grade's 45 ps setup floor, which only
+the grade top's own hold stage uses; no end of the ECO needed a buffer (run
+045). As in ECO 2, each register that loses its reset is
 taken as its old register, the proof passes in the first round, and no flop
 is added.
 

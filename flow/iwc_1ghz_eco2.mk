@@ -110,7 +110,8 @@ $(IWC_TOP_GECO2_FINISHED)/iwc_top.def $(IWC_TOP_GECO2_FINISHED)/iwc_top.odb $(IW
 
 # HOLD
 # As in ECO 2: the ECO's own ends raised to 10 ps of hold at FF in sign-off's
-# reckoning of the finished layout, with the grade's setup floor for a buffer.
+# reckoning of the finished layout. The grade's setup floor comes with the
+# grade top's settings, but this stage does not read it.
 GECO2_SIGNOFF_FINISHED := build/signoff/iwc_top_1ghz_eco2-finished
 GECO2_PARASITICS := $(GECO2_SIGNOFF_FINISHED)/parasitics
 $(GECO2_PARASITICS)/SS.spef $(GECO2_PARASITICS)/FF.spef &: $(IWC_TOP_GECO2_FINISHED)/iwc_top.def \
