@@ -65,3 +65,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 045,2026-12-23,512437c,iwc_top_1ghz_eco2,eco,0.0089,,0.0059,0,,,,"make grade-eco2-final: 33 ends, 195 gates copied, 164 removed, 0 flops, proof in round 1; 587 nets rerouted; 0 hold buffers, 0 drivers sized; grade-eco2-checks pass (9 chains, 0 unknown, latency 5, flat least +101.3/+30.8 ps, SLVT 26.0%, floorplan); bench passes at 1.000 ns and fails on the grade's RTL"
 045,2026-12-23,512437c,iwc_top_1ghz_eco2,signoff,0.0089,0.000,0.0059,0,0,23942,146996,"whole run with --record, 98 min on 8 threads: SIGNOFF PASS 30 checks (lock frozen goals levels among them); 195 added 164 removed 0 moved; 625 nets rerouted; drop 1.49% of 1.7%; power 609.5 mW"
 045,2026-12-23,512437c,iwc_top_1ghz_eco2,handoff,,,,,,,,"make handoff-1ghz-eco2: 43 files, check 12 passed, bad copy fails; 48288 port arcs, 0 differ beyond 0.01 ps; flat timing at 1.000 ns"
+046,2026-12-24,a6695ef,iwc_slice_1ghz,release,0.0609,0.000,0.0119,0,0,4076,,"signoff --release in the working copy, 16 min on 4 threads: SIGNOFF PASS 29 checks with lock and record passing; figures of run 040"
+046,2026-12-24,a6695ef,iwc_top_1ghz_eco2,release,0.0089,0.000,0.0059,0,0,23942,146996,"signoff --release in the working copy, 96 min on 8 threads: SIGNOFF PASS 31 checks (lock frozen routing levels goals record among them); every figure equal to run 045; 625 nets rerouted, the 38 beyond the stage's 587 sorted (33 deleted with their drivers, 5 neighbours); tag v1.4"
+046,2026-12-24,a6695ef,iwc_top_1ghz_eco2,handoff,,,,,,,,"make handoff-1ghz-eco2 from the release runs: 43 files, check 12 passed, bad copy fails; 48288 port arcs, 0 differ beyond 0.01 ps"

@@ -34,7 +34,7 @@ grade.
 | 1.1 (drain stall counters) | `v1.1`, `5bbe2a6` | 850 MHz | carried |
 | 1.2 (1 GHz grade) | `v1.2`, `2485d28` | 1 GHz | carried |
 | 1.3 (ECO 2 on 1.1) | `v1.3`, `512437c` | 850 MHz | mended (patch of `dd34130`) |
-| 1.4 (ECO 2 on 1.2) | not released; signed off at `512437c` | 1 GHz | mended (patch of `dd34130`, grade ECO of `512437c`) |
+| 1.4 (ECO 2 on 1.2) | `v1.4`, `a6695ef` | 1 GHz | mended (patch of `dd34130`, grade ECO of `512437c`) |
 
 ## Release 1.4: the 1 GHz grade with ECO 2
 
@@ -64,12 +64,13 @@ read data registers, in yellow.
 Figures come from run 045 on the layouts that commit `512437c` builds: the
 ECO's whole sign-off run with `--record`, and the project's checks on the
 same layout (`make grade-eco2-checks`, `make grade-eco2-abstract-check`,
-`make grade-eco2-bench`, `make grade-eco2-bench-unmended`).
+`make grade-eco2-bench`, `make grade-eco2-bench-unmended`). The release runs
+on the same layouts at commit `a6695ef` (run 046) gave the same figures.
 
 | Target | Measured | Source |
 |---|---|---|
 | ECO signed off, [frozen] passing | SIGNOFF PASS, 30 checks passed, record written; ports, pins, pin order, outline, placement and clock tree unchanged outside the 164 removed cells | run 045 |
-| ECO targets: cells added 195 to 214, removed 154 to 192, moved 0 | 195 added, 164 removed, 0 moved; 587 nets rerouted by the stage (sign-off's `nets_rerouted`: 625) | run 045 |
+| ECO targets: cells added 195 to 214, removed 154 to 192, moved 0 | 195 added, 164 removed, 0 moved; 587 nets rerouted by the stage (sign-off's `nets_rerouted`: 625, the 38 more sorted in run 046) | runs 045, 046 |
 | Core clock 1 GHz, setup at SS / hold at FF | +8.9 ps / +5.9 ps, sign-off extraction (grade top: +9.1 / +4.8 ps) | run 045 |
 | Flat timing, every slice boundary path in all eight contexts | all positive at SS and FF in both modes: least setup +101.3 ps, least hold +30.8 ps | `make grade-eco2-checks` |
 | Scan shift through every chain | 9 chains pass, 91,997 flops | `make grade-eco2-checks` |
@@ -83,7 +84,8 @@ same layout (`make grade-eco2-checks`, `make grade-eco2-abstract-check`,
 | Throughput of the locked bench at 1.000 ns, 2,000 lines per 1,000 cycles | 2,001; LLC-only 1,001; one slice 501 | run 045 |
 | A core reset swept over the acknowledge of a `CONTROL` read and a `LINES_IN` write at 1.000 ns (33 starts each) | no read returns wrong data (20 end with `reg_err` 0 and `CONTROL`'s value), no write ends without `reg_err`; on the grade's RTL 20 reads return 0 and 20 writes end without `reg_err`, and the run fails | `make grade-eco2-bench`, `make grade-eco2-bench-unmended`, run 045 |
 | Size | 90,146 synthesized cells (`synth_cells`); 146,996 placed | run 045 |
-| Hand-off with plain SDC, port arcs equal to the project's SDC | 43 files, check passes and fails on its bad copy; 48,288 port arcs, none differs beyond 0.01 ps; flat timing at 1.000 ns | run 045 |
+| Released: release runs of the ECO and the grade slice | SIGNOFF PASS, 31 checks with lock, frozen, goals, levels and record; grade slice 29; every figure equal to the record | run 046 |
+| Hand-off with plain SDC, port arcs equal to the project's SDC | 43 files, check passes and fails on its bad copy; 48,288 port arcs, none differs beyond 0.01 ps; flat timing at 1.000 ns | runs 045, 046 |
 
 ## Release 1.3: register error and data held through a core reset
 
@@ -358,16 +360,16 @@ runs of the ECO and the slice in a clean working copy of that commit give
 SIGNOFF PASS (run 044), with lock, frozen, goals, levels and record passing,
 and `make handoff-eco2` packs and checks its hand-off.
 
-Release 1.4's ECO is signed off, and its release is open. Its whole run
-under `signoff/iwc_top_1ghz_eco2.toml` with `--record` gives SIGNOFF PASS
-(30 checks) with the frozen check, its own goals and the levels check on the
+Release 1.4 is signed off and released. Its whole run under
+`signoff/iwc_top_1ghz_eco2.toml` with `--record` gives SIGNOFF PASS (30
+checks) with the frozen check, its own goals and the levels check on the
 grade slice's whole run passing (run 045), on the layouts that commit
 `512437c` builds from an empty build folder. The grade's project checks pass
 on its layout, its abstract is release 1.1's, and `make handoff-1ghz-eco2`
-packs and checks its hand-off. The release run under `--release`, and so
-the release commit and the tag `v1.4`, are still to do: a whole top run
-takes about 100 minutes here, and one started after the record would have
-ended after the time left for this work to land.
+packs and checks its hand-off. Release 1.4 is commit `a6695ef`, tagged
+`v1.4`: the release runs of the ECO and the grade slice in a clean working
+copy of that commit give SIGNOFF PASS (run 046), with lock, frozen, goals,
+levels and record passing.
 
 The power grid feed points are our assumption of a bump array (40 um, VDD and
 VSS alternating, every bump on two M9 straps of its net) until chip
@@ -414,10 +416,12 @@ Known weaknesses, found by the runs or by reasoning:
   constraints; the package of run 041 was not packed again, so its flat
   summary is not known to be at 1.000 ns. Release 1.4's hand-off is packed
   with the corrected rule.
-* Release 1.4 is not released: its release run, release commit and tag
-  `v1.4` are still to do (run 045).
 * Release 1.4: sign-off's frozen check counts 625 rerouted nets where the
-  ECO stage counts 587 (run 045); the 38 more are not sorted.
+  ECO stage counts 587 (run 045). The 38 more are 33 nets deleted with their
+  removed drivers, which the stage's list leaves out, and 5 neighbours whose
+  wires (4) or only vias and patches (1) the router changed while it
+  rerouted the edited nets (`scripts/eco_rerouted.py --eco eco2`, run 046's
+  record). Why the router moved those 5 is not known.
 * Release 1.4: the flow's extraction reads the fabric hash end
   `in0_addr[16]` at -10.6 ps flat at SS (the grade's top: -9.3 ps). It is a
   top path from a fabric input, not a slice boundary path, and sign-off's
@@ -636,6 +640,15 @@ Every figure of the ECO's release run equals run 043's. Earlier release runs
 of the ECO, at `6c247a1` (record failed on a figure that had not been
 recorded) and at `3544842` (stopped before a verdict), gave no release.
 
-Release 1.4 has no release commit yet: its release run (`signoff run
-signoff/iwc_top_1ghz_eco2.toml --release` with the grade slice's, in a clean
-working copy of a commit that holds run 045's record) is still to do.
+Release 1.4, the 1 GHz grade with ECO 2, is commit `a6695ef`, tagged
+`v1.4`. On the layouts of run 045, `signoff run signoff/NAME.toml
+--release` gave, in a clean working copy of that commit in the project's
+usual folder (run 046):
+
+| Configuration | Release verdict | Checks |
+|---|---|---|
+| `iwc_top_1ghz_eco2` | SIGNOFF PASS | 31 passed, lock, frozen, goals, levels and record among them; not applicable: antenna, rebuilt, faults |
+| `iwc_slice_1ghz` | SIGNOFF PASS | 29 passed, lock and record among them; not applicable: frozen, antenna, rebuilt, levels, faults |
+
+Every figure of the ECO's release run equals run 045's. The slice of release
+1.4 is that of release 1.2.
