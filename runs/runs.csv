@@ -68,3 +68,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 046,2026-12-24,a6695ef,iwc_slice_1ghz,release,0.0609,0.000,0.0119,0,0,4076,,"signoff --release in the working copy, 16 min on 4 threads: SIGNOFF PASS 29 checks with lock and record passing; figures of run 040"
 046,2026-12-24,a6695ef,iwc_top_1ghz_eco2,release,0.0089,0.000,0.0059,0,0,23942,146996,"signoff --release in the working copy, 96 min on 8 threads: SIGNOFF PASS 31 checks (lock frozen routing levels goals record among them); every figure equal to run 045; 625 nets rerouted, the 38 beyond the stage's 587 sorted (33 deleted with their drivers, 5 neighbours); tag v1.4"
 046,2026-12-24,a6695ef,iwc_top_1ghz_eco2,handoff,,,,,,,,"make handoff-1ghz-eco2 from the release runs: 43 files, check 12 passed, bad copy fails; 48288 port arcs, 0 differ beyond 0.01 ps"
+047,2026-12-24,a6695ef,iwc_top_1ghz,signoff,0.0091,0.000,0.0048,0,0,23939,,"whole run on 8 threads beside CI, 105 min, for the hand-off: SIGNOFF PASS 30 checks with levels and record passing; figures of release 1.2"
+047,2026-12-24,a6695ef,iwc_top_1ghz,handoff,,,,,,,,"make handoff-1ghz packed again: flat timing with the grade's constraints at 1.000 ns, every context PASS, least boundary +101.3/+30.8 ps; 43 files, check 12 passed, bad copy fails; 48288 port arcs, 0 differ beyond 0.01 ps, bad arcs fail"

@@ -195,15 +195,17 @@ since run 040's whole run had not measured it.
 1.1's, the Liberty views' pins equal to the LEFs', and plain SDCs per mode and
 corner. `make handoff-1ghz-sdc-arcs` finds the 48,288 port arcs of the
 plain SDCs equal to the project's within 0.01 ps, and each check fails on its
-bad input (`handoff-1ghz-check-bad`, `handoff-1ghz-sdc-arcs-bad`).
+bad input (`handoff-1ghz-check-bad`, `handoff-1ghz-sdc-arcs-bad`). Packed
+again in run 047 with the grade's constraint folder, its flat timing is at
+1.000 ns: every boundary path of the eight contexts is positive, least setup
++101.3 ps and least hold +30.8 ps, as in the grade's checks.
 
 A clean checkout's `make signoff-1ghz` ran whole at commit `55b7598` (run
 042): both grade configurations gave SIGNOFF PASS, every grade check passed
 and the top abstract equalled release 1.1's, with run 041's figures. In that
 commit the target builds the 1.1 top before the abstract comparison, which
 had read a file that nothing in the target built. Release 1.2 carries the
-register-port defect, which release 1.4 mends on the grade. Its hand-off's
-flat timing was run with the 1.x constraints (below, under known weaknesses).
+register-port defect, which release 1.4 mends on the grade.
 
 Found on the way, each with its run:
 
@@ -409,13 +411,6 @@ Known weaknesses, found by the runs or by reasoning:
   access to a core register, but before its acknowledge crossed into
   `clk_reg`, ends a read with data 0 and `reg_err` 0, and a refused write
   with `reg_err` 0.
-* Release 1.2's hand-off: when its flat timing tables were missing, `make
-  handoff-1ghz` ran flat timing without the grade's constraint folder, so
-  with the 1.x SDC files (850 MHz) and budget, and a clean build lacks them.
-  This was found by reading the make rule, which now passes the hand-off's
-  constraints; the package of run 041 was not packed again, so its flat
-  summary is not known to be at 1.000 ns. Release 1.4's hand-off is packed
-  with the corrected rule.
 * Release 1.4: sign-off's frozen check counts 625 rerouted nets where the
   ECO stage counts 587 (run 045). The 38 more are 33 nets deleted with their
   removed drivers, which the stage's list leaves out, and 5 neighbours whose
